@@ -1,0 +1,257 @@
+Girasol-CHEST interface
+=======================
+
+The block ``chest`` is the uplink MU-MIMO channel estimator of one receive chain and one 80 MHz
+segment. This manual gives what is seen at its ports and registers. The processing behind them, the
+number formats and the cycle budget are in the Girasol-CHEST specification.
+
+Every port is synchronous to ``clk`` except the AXI4-Lite port, which is synchronous to ``aclk``.
+All handshakes follow the usual valid/ready rule: a transfer completes on a rising clock edge at which
+both valid and ready are high. A source must hold valid and its data until the transfer completes.
+The block never makes its own valid depend on the sink's ready.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==============================================================
+port            dir   width  function
+=============== ===== ====== ==============================================================
+clk             in    1      core clock, 1.0 GHz
+aclk            in    1      AXI4-Lite clock, 500 MHz, divided from ``clk`` in the SoC; its
+                             rising edges fall on alternate rising edges of ``clk``
+rst_n           in    1      core reset, active low, asserted asynchronously
+aresetn         in    1      register file reset, active low, asserted asynchronously
+scan_en         in    1      scan shift enable; 0 in functional operation
+scan_mode       in    1      scan test mode; 0 in functional operation
+scan_in         in    8      scan chain inputs
+scan_out        out   8      scan chain outputs; 0 in the RTL, driven by the chains after
+                             scan insertion
+=============== ===== ====== ==============================================================
+
+Tone input (west)
+~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==============================================================
+port            dir   width  function
+=============== ===== ====== ==============================================================
+tone_valid      in    1      a tone is offered
+tone_ready      out   1      the block accepts a tone
+tone_data       in    32     the tone: I in bits 31:16, Q in bits 15:0, two's complement
+tone_symbol     in    2      LTF symbol index, 0 to 3
+tone_index      in    9      tone index k on the 512-tone grid, 0 to 511
+tone_last       in    1      the last tone of the PPDU
+=============== ===== ====== ==============================================================
+
+``tone_ready`` is high only when all of these hold: the core is out of reset, a descriptor is held
+in the next-PPDU set, the despread memory is free, and no tone was accepted in the previous cycle.
+The block therefore accepts at most one tone every two cycles, and a source may offer a tone in
+every cycle. After a tone with ``tone_last`` is accepted, ``tone_ready`` stays low until the
+despread memory has been read for the last time by that PPDU (the last inverse transform of its
+third round) and the descriptor of the following PPDU has arrived.
+
+The symbols of one PPDU arrive in order, 512 tones each, and the tones within a symbol may come in
+any order. The PPDU has exactly ``512 x N_LTF`` tones, and the last one carries ``tone_last``.
+
+Descriptor input (west)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==============================================================
+port            dir   width  function
+=============== ===== ====== ==============================================================
+desc_valid      in    1      a descriptor beat is offered
+desc_ready      out   1      the block accepts a beat
+desc_data       in    64     the beat
+desc_last       in    1      the last beat of the descriptor
+=============== ===== ====== ==============================================================
+
+A descriptor is seven beats long. ``desc_ready`` is high while the core is out of reset and the
+next-PPDU set is empty. The set is filled when a descriptor's seventh beat is accepted without a
+framing error, and it is emptied when that PPDU's first round starts (the set is then copied to the
+active set). Beats are accepted one a cycle while the set is empty.
+
+==== ================ =================================================================
+beat bits             field
+==== ================ =================================================================
+0    1:0              ``N_USERS - 1``: 0 to 3 give one to four users
+0    3:2              LTF symbol count code: 0 gives ``N_LTF`` = 1, 1 gives 2, 2 gives 4;
+                      3 is a framing error
+0    63:4             reserved, ignored
+1    31:0, 63:32      c(0,1), c(0,2)
+2    31:0, 63:32      c(0,3), c(1,0)
+3    31:0, 63:32      c(1,2), c(1,3)
+4    31:0, 63:32      c(2,0), c(2,1)
+5    31:0, 63:32      c(2,3), c(3,0)
+6    31:0, 63:32      c(3,1), c(3,2)
+==== ================ =================================================================
+
+Each leakage coefficient c(u,v) has I in its bits 31:16 and Q in bits 15:0, two's complement, with
+14 fractional bits. Coefficients of users at or above ``N_USERS`` are ignored.
+
+A descriptor has a framing error, sets status bit ``DESC_FRAMING`` and is discarded when any of
+these is true:
+
+- ``desc_last`` is high on a beat other than the seventh;
+- the seventh beat has ``desc_last`` low; beats are then discarded up to and including the next beat
+  with ``desc_last`` high, and counting starts again after it;
+- the LTF code is 3, or ``N_LTF`` is less than ``N_USERS``.
+
+Estimate output (east)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==============================================================
+port            dir   width  function
+=============== ===== ====== ==============================================================
+est_valid       out   1      an estimate word is offered
+est_ready       in    1      the detector accepts the word
+est_data        out   128    user u in bits 32u+31 to 32u: I in the upper 16 bits, Q in the
+                             lower 16 bits
+est_last        out   1      the word of tone 511
+=============== ===== ====== ==============================================================
+
+Each PPDU gives 512 words, tones 0 to 511 in order, with the estimates of its third round. Lanes of
+users at or above the PPDU's ``N_USERS`` are zero. ``est_ready`` may be low for any number of
+cycles, and the block then holds the word. While ``est_ready`` is high the block sends one word a
+cycle. ``est_valid`` is low while the core is in reset.
+
+AXI4-Lite (north, aclk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port is an AXI4-Lite subordinate with a 12-bit byte address and 32-bit data. ``s_axi_awprot``
+and ``s_axi_arprot`` are ignored. The two low address bits are ignored. ``s_axi_wstrb`` selects the
+bytes written. ``s_axi_bresp`` and ``s_axi_rresp`` are always 0 (OKAY).
+
+================ ===== ====== ================================================
+port             dir   width  function
+================ ===== ====== ================================================
+s_axi_awvalid    in    1      write address valid
+s_axi_awready    out   1      write address ready
+s_axi_awaddr     in    12     write address
+s_axi_awprot     in    3      ignored
+s_axi_wvalid     in    1      write data valid
+s_axi_wready     out   1      write data ready
+s_axi_wdata      in    32     write data
+s_axi_wstrb      in    4      byte strobes
+s_axi_bvalid     out   1      write response valid
+s_axi_bready     in    1      write response ready
+s_axi_bresp      out   2      0
+s_axi_arvalid    in    1      read address valid
+s_axi_arready    out   1      read address ready
+s_axi_araddr     in    12     read address
+s_axi_arprot     in    3      ignored
+s_axi_rvalid     out   1      read data valid
+s_axi_rready     in    1      read data ready
+s_axi_rdata      out   32     read data
+s_axi_rresp      out   2      0
+================ ===== ====== ================================================
+
+The write address and write data may arrive in either order or together. The register is written
+once both have been accepted, and the response follows. One write and one read can be outstanding at
+a time: ``s_axi_awready`` and ``s_axi_wready`` stay low while a write response waits, and
+``s_axi_arready`` stays low while read data waits. Reads and writes are independent, so a read and a
+write can complete in the same ``aclk`` cycle. When they address the same register in the same cycle,
+the read returns the value from before the write. Every ready and valid output of the port is low
+while the register file is in reset.
+
+Registers
+---------
+
+Addresses are byte offsets. Unlisted addresses read as 0 and ignore writes. Fields not listed read
+as 0.
+
+======= ============== ====== ===========================================================
+offset  name           access function
+======= ============== ====== ===========================================================
+0x000   ID             RO     0x43484531
+0x004   PARAMETERS     RO     bits 3:0 ``FFT_WIDTH``
+0x008   CONTROL        WO     bit 0 COMMIT: writing 1 copies the shadow configuration to the
+                              pending configuration; reads as 0
+0x00C   TAP_WINDOW     RW     bits 8:0 window start (reset 496), bits 22:16 window length
+                              (reset 64)
+0x010   SCALE_INVERSE  RW     bits 8:0 scaling schedule of the inverse transform (reset 0x1FF)
+0x014   SCALE_FORWARD  RW     bits 8:0 scaling schedule of the forward transform (reset 0x000)
+0x018   STATUS         RW1C   sticky error bits 4:0 and state bits 11:8, listed below
+0x01C   PPDU_COUNT     RO     PPDUs whose last estimate word has been sent, modulo 2^32
+0x020   LAST_LATENCY   RO     cycles of ``clk`` from the last tone to the last estimate word,
+                              of the latest such PPDU
+======= ============== ====== ===========================================================
+
+TAP_WINDOW, SCALE_INVERSE and SCALE_FORWARD read back the shadow configuration. A window length
+of 0 is used as 1, and a length above 64 as 64; the register still reads back the value written.
+
+STATUS
+~~~~~~
+
+=== ================= ====== ==============================================================
+bit name              access set by
+=== ================= ====== ==============================================================
+0   DESPREAD_SAT      W1C    a despread accumulation saturated
+1   ENGINE_SAT        W1C    the cancellation output, a butterfly or a twiddle product
+                             saturated
+2   TONE_COUNT        W1C    a PPDU's last tone was accepted with a tone count other than
+                             ``512 x N_LTF``
+3   SYMBOL_INDEX      W1C    a tone's symbol differs from the symbol in progress, or is not
+                             below ``N_LTF``
+4   DESC_FRAMING      W1C    a descriptor had a framing error
+8   CAPTURE_BUSY      RO     the despread memory holds a PPDU that its third round has not
+                             finished reading
+9   ENGINE_BUSY       RO     a PPDU is in its rounds
+10  READOUT_BUSY      RO     estimate words of a PPDU are waiting or being sent
+11  DESC_FULL         RO     the next-PPDU set holds a descriptor
+=== ================= ====== ==============================================================
+
+The symbol in progress is the number of tones already accepted for the PPDU, divided by 512. A tone
+whose symbol is at or above ``N_LTF`` is accepted and counted but not written, and if it carries
+``tone_last`` it still ends the PPDU. Any other tone with the wrong symbol is processed with the
+symbol that it carries.
+
+Collisions and ordering
+-----------------------
+
+================================================= ==================================================
+case                                              outcome
+================================================= ==================================================
+write and read of one register in one ``aclk``    the read returns the value before the write
+cycle
+the core sets a sticky bit in the ``clk`` cycle   the bit stays set; a clear acts in exactly one
+in which a write of 1 clears it                   ``clk`` cycle, so an event in the cycle after it
+                                                  is kept too
+an error on either ``clk`` phase relative to      the sticky bit is set; status is held in the
+``aclk``                                          ``clk`` domain and read as a level
+shadow registers written while a PPDU is in       no effect on any PPDU until COMMIT is written
+flight
+COMMIT written while a PPDU is in flight          the PPDU keeps the configuration that it latched;
+                                                  the pending set applies from the next PPDU whose
+                                                  first round starts after the commit
+COMMIT in the same ``clk`` cycle as a first       that PPDU latches the pending set from before the
+round start                                       commit
+descriptor offered while ``desc_ready`` is low    it waits; no beat is lost
+tone offered while ``tone_ready`` is low          it waits; no tone is lost
+``est_ready`` held low                            the word and ``est_valid`` are held; the PPDU after
+                                                  it is not lost, and its second round waits for
+                                                  the read-out to finish
+================================================= ==================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously at its port and passes a two-flop synchronizer in its own
+domain. Its clock must run while it is low, for at least four cycles. The ports behind a reset accept
+and offer nothing from the cycle in which the reset reaches them until it is released; the
+handshake outputs are forced low in that time.
+
+================ ===========================================================================
+reset            effect
+================ ===========================================================================
+``rst_n`` alone  the PPDU in flight, the despread and estimate contents, the next-PPDU
+                 descriptor, the status bits and both counters are dropped. The shadow and
+                 pending configurations are kept. The first PPDU after the reset is processed
+                 normally.
+``aresetn``      the shadow and pending configurations return to their reset values, and an
+alone            AXI transaction in progress is dropped. The PPDU in flight finishes with the
+                 configuration that it latched, and the status bits and counters are kept.
+================ ===========================================================================
+
+After either reset is released, a transfer on its ports may complete in the first cycle.

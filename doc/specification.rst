@@ -1,0 +1,238 @@
+Girasol-CHEST specification
+===========================
+
+Girasol-CHEST estimates the uplink MU-MIMO channel of one receive chain and one 80 MHz segment of a
+Wi-Fi 7 access point. For each trigger-based PPDU it takes the HE-LTF tones of a 512-tone grid (2x
+LTF), despreads them with the P matrix into up to four single-stream user estimates, smooths each
+estimate in the transform domain, refines it twice by subtracting the leakage of the other users,
+and sends the result to the detector, four users of one tone per cycle. The SoC has eight instances,
+one per receive chain and segment.
+
+The block is one level, ``chest``, hardened flat on ASAP7 with the metal stack cut at M7. It runs at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Ports and registers are given in the Girasol-CHEST
+interface manual.
+
+Processing of one PPDU
+----------------------
+
+1. The descriptor arrives and is held in the next-PPDU set. It gives ``N_USERS`` (1 to 4),
+   ``N_LTF`` (1, 2 or 4, at least ``N_USERS``) and the leakage coefficients c(u,v).
+2. The tones arrive, at most one every two cycles. Tone capture scales each tone by 1/``N_LTF`` and
+   adds it into the despread memory with the sign P(u,n) of every user. After the last symbol the
+   despread word of tone k holds H0(u,k) for every user u.
+3. Round 1 starts when the last tone has been written and the previous PPDU has left the transform
+   engine. The next-PPDU set is copied to the active set, and the pending configuration is latched.
+   The engine runs the inverse transform of every user, then the forward transform of every user.
+   Truncation keeps the taps of each inverse transform that fall in the tap window. The forward
+   transform of user u reads the window, with zeros elsewhere, and writes its output into the lane
+   of user u in an estimate bank.
+4. Rounds 2 and 3 are the same, except that the engine input of user u is H0(u,k) minus the sum over
+   the other users v of c(u,v) times the previous round's estimate of v at tone k.
+5. When the last estimate of round 3 is written, the bank is handed to read-out, which sends tones
+   0 to 511 in order.
+
+Three rounds always run, so the latency depends only on ``N_USERS`` and ``N_LTF``. One PPDU at a
+time is in the engine. The next PPDU is captured as soon as the despread memory is free.
+
+Units
+-----
+
+===================== ================== =================================================================
+unit                  module             function
+===================== ================== =================================================================
+tone capture          ``chest_capture``  tone and descriptor ports, next-PPDU descriptor set, P-matrix
+                                         sign, pre-shift, read-modify-write of the despread memory
+leakage cancellation  ``chest_cancel``   natural-order reads of the despread memory and the previous
+                                         bank, twelve real 16 x 16 products a cycle, rounding to the
+                                         engine input
+transform engine      ``chest_fft``      radix-2^2 single-path delay feedback pipeline of nine stages,
+                                         both directions, start-token control
+tap truncation        ``chest_taps``     window test, tap memory, write buffer, forward-transform reads
+sequencer             ``chest_sequencer`` rounds and users, bank selection, interlocks, active
+                                         descriptor set, latched configuration
+estimate read-out     ``chest_readout``  lane merge into the banks, bank ping-pong, east port with a
+                                         skid buffer
+registers             ``chest_regs``     AXI4-Lite register file in the ``aclk`` domain
+===================== ================== =================================================================
+
+Macros and special cells are used only through wrappers: ``chest_sram_256x128``,
+``chest_sram_256x64``, ``chest_rf_128x64``, ``chest_rf_64x64``, ``chest_clock_gate`` and
+``chest_reset_sync``.
+
+Memories
+--------
+
+============== ======================== ========= ==========================================================
+memory         macro                    instances word
+============== ======================== ========= ==========================================================
+despread       fakeram_256x128          2         tone k, lanes of users 0 to 3; the low macro holds tones
+                                                  0 to 255, the high macro 256 to 511
+estimate banks fakeram_256x128          4         as the despread memory; bank X and bank Y are a low and a
+                                                  high macro each
+delay line 256 fakeregfile_128x64       1         two samples a word, engine stage 1
+delay line 128 fakeregfile_128x64       1         one sample a word, engine stage 2
+delay line 64  fakeregfile_64x64        1         one sample a word, engine stage 3
+taps           fakeram_256x64           1         one tap a word; words 64u to 64u+63 belong to user u
+============== ======================== ========= ==========================================================
+
+A 128-bit word of the despread memory or of a bank holds user u in bits 32u+31 to 32u, with I in the
+upper and Q in the lower 16 bits, as on the estimate port. A tap word holds I in bits
+``2W-1`` to ``W`` and Q in bits ``W-1`` to 0 (``W`` is ``FFT_WIDTH``), with zeros above.
+
+The single-port macros have no write mask, so a bank lane is written by read-modify-write. The
+engine's outputs leave in bit-reversed order and alternate between the low and the high macro, so
+each macro is read in one cycle and written in the next, once every two cycles. No other access may
+go to a bank while a round writes it.
+
+Number formats
+--------------
+
+Ports and memories carry 16-bit I and Q. Inside the engine every component has ``W`` =
+``FFT_WIDTH`` bits (planned 12, accepted 11 to 14); the width changes no latency.
+
+Two operations are used throughout:
+
+- ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` for s of 1 or more, and x for s = 0 (round half
+  up, by an arithmetic shift);
+- ``sat(x, B)`` clamps x to the range -2^(B-1) to 2^(B-1)-1. Where a saturation changes a value it
+  sets the status bit named in the step.
+
+Despread
+~~~~~~~~
+
+With ``s = log2(N_LTF)``, a tone y at tone k that carries symbol n is first scaled to
+``y' = rnd(y, s)``, for I and Q separately. For each user u below ``N_USERS``, the lane is then
+
+- for n = 0: ``lane(u,k) = sat(P(u,n) y', 16)``;
+- for n above 0: ``lane(u,k) = sat(lane(u,k) + P(u,n) y', 16)``;
+
+and lanes at or above ``N_USERS`` are written 0 by symbol 0. Saturation sets ``DESPREAD_SAT``. P is
+the HE-LTF mapping matrix of IEEE Std 802.11ax-2021, clause 27.3.11.10, of size ``N_LTF`` (user u is
+row u, symbol n is column n):
+
+========== ==============================================
+``N_LTF``  P
+========== ==============================================
+1          [ 1 ]
+2          [ 1 -1 ; 1 1 ]
+4          [ 1 -1 1 1 ; 1 1 -1 1 ; 1 1 1 -1 ; -1 1 1 1 ]
+========== ==============================================
+
+Engine input
+~~~~~~~~~~~~
+
+In round r, the engine input of user u at tone k is formed from the exact sum
+
+``a = H0(u,k) 2^14 - sum over v not u, v below N_USERS, of c(u,v) E(r-1, v, k)``
+
+where E(r-1, v, k) is the previous round's 16-bit estimate, the products are exact complex products
+(I: ``c_I e_I - c_Q e_Q``, Q: ``c_I e_Q + c_Q e_I``), and the sum is empty in round 1. The input is
+``x = sat(rnd(a, 30 - W), W)`` for I and Q, and saturation sets ``ENGINE_SAT``. In round 1 this is
+H0 rounded to ``W`` bits.
+
+Transform
+~~~~~~~~~
+
+The forward transform of a block x[0..511] is the radix-2^2 decimation-in-frequency algorithm below.
+It works in place on an array a, which starts as x, and leaves X[k] at position ``bitreverse9(k)``.
+Positions leave the engine in order, so the output order is bit-reversed.
+
+Stages 1 to 8 form four pairs. Pair p (p = 0 to 3) works on sub-blocks of ``B = 512 / 4^p``
+positions (512, 128, 32, 8). A position i in a sub-block is split as ``i = c1 B/2 + c2 B/4 + c3``,
+with c1 and c2 being 0 or 1 and c3 below B/4.
+
+1. Stage 2p+1: for each pair of positions that differ only in c1, the sum goes to c1 = 0 and the
+   difference (c1 = 0 minus c1 = 1) to c1 = 1.
+2. Stage 2p+2: for each pair of positions that differ only in c2, with the value at c2 = 1 called q,
+   q is replaced by -jq (I' = Q, Q' = -I) if c1 = 1. The sum goes to c2 = 0 and the difference to
+   c2 = 1. The rotation is exact and is part of the butterfly.
+3. Twiddle: the value at (c1, c2, c3) is multiplied by ``W_B^(c3 (c1 + 2 c2))``.
+
+Stage 9 adds and subtracts the two positions of each sub-block of 2, with no twiddle.
+
+Every butterfly output has one more bit than its inputs. If bit s-1 of the direction's scaling
+schedule is set, stage s halves its outputs with halves rounded to even, ``half(x) = floor((x + x1) /
+2)`` where x1 is bit 1 of x. The result is saturated to ``W`` bits. Rounding halves up here would add
+a quarter of an LSB per stage, and the forward transform gathers that offset into the tones next to
+tone 0 (about 69 LSB of error there at ``W`` = 12, against 5 with halves to even).
+
+The twiddle ``W_B^m = exp(-j 2 pi m / B)`` is stored as two 15-bit numbers with 13 fractional bits:
+``T_I = round(cos(2 pi m / B) 2^13)`` and ``T_Q = round(-sin(2 pi m / B) 2^13)``, where round takes
+halves away from zero and the cosine and sine are evaluated in double precision. A product of a value
+(I, Q) is ``sat(rnd(I T_I - Q T_Q, 13), W)`` and ``sat(rnd(I T_Q + Q T_I, 13), W)``. Saturation in a
+butterfly or a product sets ``ENGINE_SAT``.
+
+The inverse transform swaps I and Q at the input and at the output of the forward algorithm, and uses
+the inverse scaling schedule. With the reset schedules (inverse 0x1FF, forward 0) an inverse followed
+by a forward transform returns its input up to the rounding of the inverse transform, which the
+unscaled forward transform amplifies.
+
+Truncation and taps
+~~~~~~~~~~~~~~~~~~~
+
+With window start S and length L (1 to 64) from the latched configuration, the inverse output at
+position t is tap ``n = bitreverse9(t)``, and its offset in the window is ``o = (n - S) mod 512``. If
+o is below L, the tap is written to tap word ``64u + o``. The forward transform of user u takes
+``x[n] = tap(64u + o)`` where o is below L, and 0 elsewhere. A window may wrap past 511.
+
+Output
+~~~~~~
+
+The forward output X[k] of user u is written to lane u of tone k in the bank as ``X[k] 2^(16 - W)``
+(exact). The estimate word of tone k carries the lanes of round 3, with lanes at or above
+``N_USERS`` sent as 0.
+
+Schedule and interlocks
+-----------------------
+
+The engine takes one sample a cycle. A block is 512 consecutive input samples, and every stage
+follows a start token, so a block can start in any cycle after the previous block's last input. Its
+outputs leave ``D_ENGINE`` cycles after its inputs, in 512 consecutive cycles.
+
+Within a round the blocks run in this order: the inverse transforms of users 0 to ``N_USERS - 1``,
+then their forward transforms. The inverse transforms follow one another without a gap. The forward
+transform of user u starts when the engine input is free and the last tap write of the inverse
+transform of user u has retired. With four users that is already the case when the inverse
+transforms end. With one or two users the sequencer waits.
+
+The next round starts when the last estimate of the round has been written to its bank, because the
+lane merge of the last forward transform uses both ports of the bank that the next round reads.
+
+Banks alternate. Round r writes the bank that round r-1 did not write, and cancellation reads the
+other. Round 1 of a PPDU writes the bank that does not hold the previous PPDU's result, so the final
+bank alternates between PPDUs. Round 2 writes the bank of the previous result, so it waits until the
+read-out of the previous PPDU has sent its last word.
+
+The despread memory is read by the inverse transforms of all three rounds. It is free for the next
+PPDU when the last inverse transform of round 3 has read it.
+
+Tap truncation writes up to 64 scattered taps of one user while the forward transform of another
+user reads its taps in one or two bursts. Reads have priority, and writes wait in a buffer of 16
+entries. A window of 64 taps puts at most 16 writes into any 64 consecutive output cycles. The
+testbench asserts that the buffer never overflows and that no tap is read before it has been written.
+
+Cycle budget
+------------
+
+The latency of a PPDU counts the ``clk`` cycles from the acceptance of its last tone to the acceptance
+of its ``est_last`` word. It must be at most 15,000 cycles, because the detector buffers only one data
+symbol. With four users, four symbols and ``est_ready`` held high, the plan gives:
+
+================================================ ================
+step                                             cycles
+================================================ ================
+last despread write                              4
+round 1                                          4,654
+round 2                                          4,654
+round 3                                          4,654
+hand-off to read-out                             3
+read-out of 512 tones                            511
+total                                            about 14,480
+================================================ ================
+
+A round takes the read lead of about 10 cycles between its start and its first engine input, then
+``1024 N_USERS`` input cycles, then ``D_ENGINE`` less one cycle until the last output leaves the
+engine (``D_ENGINE`` is 512 plus a pipeline depth of about 35), and then the lane merge of about 2
+cycles until that output is written to the bank. The margin is 3.5%, so every pipeline stage added
+to the engine costs three cycles and must be counted. The reference model computes the schedule
+cycle by cycle from the RTL's pipeline depths and predicts each PPDU's latency.
