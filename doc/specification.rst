@@ -151,10 +151,12 @@ with c1 and c2 being 0 or 1 and c3 below B/4.
 Stage 9 adds and subtracts the two positions of each sub-block of 2, with no twiddle.
 
 Every butterfly output has one more bit than its inputs. If bit s-1 of the direction's scaling
-schedule is set, stage s halves its outputs with halves rounded to even, ``half(x) = floor((x + x1) /
-2)`` where x1 is bit 1 of x. The result is saturated to ``W`` bits. Rounding halves up here would add
-a quarter of an LSB per stage, and the forward transform gathers that offset into the tones next to
-tone 0 (about 69 LSB of error there at ``W`` = 12, against 5 with halves to even).
+schedule is set, stage s halves its outputs as ``floor((v + p0) / 2)``, where v is the output
+component and p0 is the least significant bit of the same component of the earlier operand p (the
+value at c1 = 0 in an odd stage, at c2 = 0 in an even stage). The result is saturated to ``W`` bits.
+The earlier operand's bit is known before the sum, so it costs the adder nothing. Rounding halves up
+instead would add a quarter of an LSB per stage, and the forward transform gathers that offset into
+the tones next to tone 0: about 67 LSB of error there at ``W`` = 12, against 8 with this rule.
 
 The twiddle ``W_B^m = exp(-j 2 pi m / B)`` is stored as two 15-bit numbers with 13 fractional bits:
 ``T_I = round(cos(2 pi m / B) 2^13)`` and ``T_Q = round(-sin(2 pi m / B) 2^13)``, where round takes

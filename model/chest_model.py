@@ -50,9 +50,9 @@ def rnd(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
-def halve(value):
+def halve(value, earlier):
     value = np.asarray(value, dtype=np.int64)
-    return (value + ((value >> 1) & 1)) >> 1
+    return (value + (np.asarray(earlier, dtype=np.int64) & 1)) >> 1
 
 
 def sat(value, bits, status=None, flag=0):
@@ -99,10 +99,10 @@ def twiddle_table(size):
 TWIDDLES = [twiddle_table(GRID >> (2 * pair)) for pair in range(4)]
 
 
-def _scale(real, imag, stage, schedule, width, status):
+def _scale(real, imag, earlier_re, earlier_im, stage, schedule, width, status):
     if (schedule >> (stage - 1)) & 1:
-        real = halve(real)
-        imag = halve(imag)
+        real = halve(real, earlier_re)
+        imag = halve(imag, earlier_im)
     return sat(real, width, status, ENGINE_SAT), sat(imag, width, status, ENGINE_SAT)
 
 
@@ -119,9 +119,11 @@ def forward_positions(real, imag, width, schedule, status):
 
         # stage 2p+1, pairs differing in c1
         stage = 2 * pair + 1
+        earlier_re = np.stack((re[:, 0], re[:, 0]), axis=1)
+        earlier_im = np.stack((im[:, 0], im[:, 0]), axis=1)
         re = np.stack((re[:, 0] + re[:, 1], re[:, 0] - re[:, 1]), axis=1)
         im = np.stack((im[:, 0] + im[:, 1], im[:, 0] - im[:, 1]), axis=1)
-        re, im = _scale(re, im, stage, schedule, width, status)
+        re, im = _scale(re, im, earlier_re, earlier_im, stage, schedule, width, status)
 
         # stage 2p+2, pairs differing in c2, -j on c2 = 1 where c1 = 1
         stage += 1
@@ -131,9 +133,11 @@ def forward_positions(real, imag, width, schedule, status):
         rotated_im = lower_im.copy()
         rotated_re[:, 1] = lower_im[:, 1]
         rotated_im[:, 1] = -lower_re[:, 1]
+        earlier_re = np.stack((upper_re, upper_re), axis=2)
+        earlier_im = np.stack((upper_im, upper_im), axis=2)
         re = np.stack((upper_re + rotated_re, upper_re - rotated_re), axis=2)
         im = np.stack((upper_im + rotated_im, upper_im - rotated_im), axis=2)
-        re, im = _scale(re, im, stage, schedule, width, status)
+        re, im = _scale(re, im, earlier_re, earlier_im, stage, schedule, width, status)
 
         # twiddle
         table_re, table_im = TWIDDLES[pair]
@@ -148,9 +152,11 @@ def forward_positions(real, imag, width, schedule, status):
     # stage 9
     re = real.reshape(-1, 2)
     im = imag.reshape(-1, 2)
+    earlier_re = np.stack((re[:, 0], re[:, 0]), axis=1)
+    earlier_im = np.stack((im[:, 0], im[:, 0]), axis=1)
     re = np.stack((re[:, 0] + re[:, 1], re[:, 0] - re[:, 1]), axis=1)
     im = np.stack((im[:, 0] + im[:, 1], im[:, 0] - im[:, 1]), axis=1)
-    re, im = _scale(re, im, 9, schedule, width, status)
+    re, im = _scale(re, im, earlier_re, earlier_im, 9, schedule, width, status)
     return re.reshape(GRID), im.reshape(GRID)
 
 

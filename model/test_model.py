@@ -63,8 +63,9 @@ class TransformTest(unittest.TestCase):
         real[0], imag[0] = 1000, -1000
         status = model.Status()
         out_re, out_im = model.forward_transform(real, imag, 12, 0x1FF, status)
-        # nine halvings, halves to even: 1000 and -1000 end at 2 and -2 in every bin
-        self.assertTrue(np.all(out_re == 2) and np.all(out_im == -2))
+        # the impulse is the earlier operand wherever it is halved, so odd values round up:
+        # 1000 runs 500 250 125 63 32 16 8 4 2, and -1000 ends at -1, in every bin
+        self.assertTrue(np.all(out_re == 2) and np.all(out_im == -1))
         self.assertEqual(status.bits, 0)
 
     def test_reference_is_the_dft(self):
