@@ -16,27 +16,25 @@ def _bit_reverse(value, bits=9):
 BIT_REVERSE = [_bit_reverse(t) for t in range(GRID)]
 
 # pipeline figures in clk cycles
-# planned figures are those of the cycle budget, the others are placeholders, and the figures
-# that the RTL reports replace both
+# figures measured on the RTL, except those in PLANNED, which are still the plan's or estimates
 PIPELINE = {
-    "capture_write": 4,          # last tone accepted to the first cycle in which round 1 may start
-    "read_lead": 10,             # round start (first despread and bank read) to the first engine input
-    "engine_depth": 547,         # D_ENGINE, engine input of a position to its output
+    "capture_write": 6,          # last tone accepted to the first cycle in which round 1 may start
+    "read_lead": 5,             # round start (first despread and bank read) to the first engine input
+    "engine_depth": 530,         # D_ENGINE, engine input of a position to its output
     "lane_merge": 2,             # last engine output of a round to the first cycle of the next round
-    "forward_lead": 2,           # first tap read of a forward transform to its first engine input
+    "forward_lead": 5,           # first tap read of a forward transform to its first engine input
     "tap_write": 2,              # engine output to its entry in the tap write buffer
     "tap_buffer": 16,            # write buffer entries
-    "handoff": 3,                # end of round 3 to the first estimate word
+    "handoff": 2,                # end of round 3 to the first estimate word
     "readout_words": 512,        # estimate words, one a cycle with est_ready high
-    "readout_release": 1,        # est_last accepted to the first cycle of the next PPDU's round 2
+    "readout_release": 2,        # est_last accepted to the first cycle of the next PPDU's round 2
     "capture_release": 1,        # last despread read to the first cycle with tone_ready high
     "descriptor_release": 1,     # round 1 start to the first cycle with desc_ready high
     "descriptor_to_tone": 1,     # last descriptor beat accepted to the first cycle with tone_ready high
     "tone_interval": 2,          # at most one tone every two cycles
 }
 
-PLANNED = {"capture_write", "read_lead", "engine_depth", "tap_buffer", "handoff", "readout_words",
-           "tone_interval"}
+PLANNED = {"tap_write", "capture_release", "descriptor_release", "descriptor_to_tone"}
 
 # the forward transform of a user waits for the last tap write of its window to retire; set this
 # if the sequencer waits for the last output of the whole inverse transform instead
@@ -197,7 +195,7 @@ def main():
 
     print("pipeline figures")
     for name, value in PIPELINE.items():
-        print("  %-20s %4d  %s" % (name, value, "planned" if name in PLANNED else "placeholder"))
+        print("  %-20s %4d  %s" % (name, value, "estimate" if name in PLANNED else "RTL"))
     print()
 
     rows, timing = budget(arguments.users, arguments.symbols, arguments.start, arguments.length)
