@@ -218,23 +218,29 @@ Cycle budget
 
 The latency of a PPDU counts the ``clk`` cycles from the acceptance of its last tone to the acceptance
 of its ``est_last`` word. It must be at most 15,000 cycles, because the detector buffers only one data
-symbol. With four users, four symbols and ``est_ready`` held high, the plan gives:
+symbol. With four users, four symbols and ``est_ready`` held high, the RTL's pipeline gives:
 
 ================================================ ================
 step                                             cycles
 ================================================ ================
-last despread write                              4
-round 1                                          4,654
-round 2                                          4,654
-round 3                                          4,654
-hand-off to read-out                             3
+last tone to the start of round 1                6
+round 1                                          4,632
+round 2                                          4,632
+round 3                                          4,632
+hand-off to read-out                             2
 read-out of 512 tones                            511
-total                                            about 14,480
+total                                            14,415
 ================================================ ================
 
-A round takes the read lead of about 10 cycles between its start and its first engine input, then
-``1024 N_USERS`` input cycles, then ``D_ENGINE`` less one cycle until the last output leaves the
-engine (``D_ENGINE`` is 512 plus a pipeline depth of about 35), and then the lane merge of about 2
-cycles until that output is written to the bank. The margin is 3.5%, so every pipeline stage added
-to the engine costs three cycles and must be counted. The reference model computes the schedule
-cycle by cycle from the RTL's pipeline depths and predicts each PPDU's latency.
+A round starts with its first despread and bank read. Its first engine input follows 5 cycles
+later (one cycle of read request, the macro read, and three of the four cancellation stages), then
+come ``1024 N_USERS`` input cycles, then ``D_ENGINE - 1`` cycles until the last output leaves the
+engine, and then 2 cycles of lane merge until that output is in the bank. ``D_ENGINE`` is 530: the
+nine stages take their delay-line depth plus one cycle each (520), the four twiddle products two
+cycles each, and the input and output registers one each. The despread read-modify-write takes 6
+cycles from the last tone to the start of round 1, because a tone of the same index in the next
+symbol takes its sum from a bypass instead of the macro.
+
+The margin is 3.9%, so every pipeline stage added to the engine costs three cycles and must be
+counted. The reference model computes the schedule cycle by cycle from these figures and predicts
+each PPDU's latency; it gives 14,415 cycles for this case, as the testbench measures.

@@ -271,7 +271,7 @@ def write_case(directory, case, width):
 
 def main():
     parser = argparse.ArgumentParser(description="writes the test cases of the channel estimator")
-    parser.add_argument("--width", type=int, default=12, choices=range(11, 15))
+    parser.add_argument("--width", type=int, default=11, choices=range(11, 15))
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--case", action="append", choices=sorted(CASES))
     arguments = parser.parse_args()

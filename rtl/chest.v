@@ -1,5 +1,5 @@
 module chest #(
-    parameter FFT_WIDTH = 12
+    parameter FFT_WIDTH = 11
 ) (
     input  wire         clk,
     input  wire         aclk,
