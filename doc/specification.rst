@@ -31,29 +31,29 @@ Processing of one PPDU
 5. When the last estimate of round 3 is written, the bank is handed to read-out, which sends tones
    0 to 511 in order.
 
-Three rounds always run, so the latency depends only on ``N_USERS`` and ``N_LTF``. One PPDU at a
+Three rounds always run, so the latency of a PPDU alone depends only on ``N_USERS`` and, with two users, on the tap window. One PPDU at a
 time is in the engine. The next PPDU is captured as soon as the despread memory is free.
 
 Units
 -----
 
-===================== ================== =================================================================
-unit                  module             function
-===================== ================== =================================================================
-tone capture          ``chest_capture``  tone and descriptor ports, next-PPDU descriptor set, P-matrix
-                                         sign, pre-shift, read-modify-write of the despread memory
-leakage cancellation  ``chest_cancel``   natural-order reads of the despread memory and the previous
-                                         bank, twelve real 16 x 16 products a cycle, rounding to the
-                                         engine input
-transform engine      ``chest_fft``      radix-2^2 single-path delay feedback pipeline of nine stages,
-                                         both directions, start-token control
-tap truncation        ``chest_taps``     window test, tap memory, write buffer, forward-transform reads
-sequencer             ``chest_sequencer`` rounds and users, bank selection, interlocks, active
-                                         descriptor set, latched configuration
-estimate read-out     ``chest_readout``  lane merge into the banks, bank ping-pong, east port with a
-                                         skid buffer
-registers             ``chest_regs``     AXI4-Lite register file in the ``aclk`` domain
-===================== ================== =================================================================
+===================== ==================== ==============================================================
+unit                  module               function
+===================== ==================== ==============================================================
+tone capture          ``chest_capture``    tone and descriptor ports, next-PPDU descriptor set, P-matrix
+                                           sign, pre-shift, read-modify-write of the despread memory
+leakage cancellation  ``chest_cancel``     natural-order reads of the despread memory and the previous
+                                           bank, twelve real 16 x 16 products a cycle, rounding to the
+                                           engine input
+transform engine      ``chest_fft``        radix-2^2 single-path delay feedback pipeline of nine stages,
+                                           both directions, start-token control
+tap truncation        ``chest_taps``       window test, tap memory, write buffer, forward-transform reads
+sequencer             ``chest_sequencer``  rounds and users, bank selection, interlocks, active
+                                           descriptor set, latched configuration
+estimate read-out     ``chest_readout``    lane merge into the banks, bank ping-pong, east port with a
+                                           skid buffer
+registers             ``chest_regs``       AXI4-Lite register file in the ``aclk`` domain
+===================== ==================== ==============================================================
 
 Macros and special cells are used only through wrappers: ``chest_sram_256x128``,
 ``chest_sram_256x64``, ``chest_rf_128x64``, ``chest_rf_64x64``, ``chest_clock_gate`` and
@@ -193,9 +193,15 @@ outputs leave ``D_ENGINE`` cycles after its inputs, in 512 consecutive cycles.
 
 Within a round the blocks run in this order: the inverse transforms of users 0 to ``N_USERS - 1``,
 then their forward transforms. The inverse transforms follow one another without a gap. The forward
-transform of user u starts when the engine input is free and the last tap write of the inverse
-transform of user u has retired. With four users that is already the case when the inverse
-transforms end. With one or two users the sequencer waits.
+transform of user u starts when the engine input is free and the taps of user u are ready. They are
+ready 3 cycles after the last output of the inverse transform of user u, or 2 cycles after the last
+tap write of that user has left the write buffer if that is later. The first engine input of the
+forward transform follows 6 cycles after the taps are ready, and each position is read from the tap
+memory 4 cycles before it enters the engine. With three or four users the taps are ready before the
+engine input is free. With one or two users the sequencer waits. With two users the reads of the
+forward transform of user 0 can hold back the last tap writes of user 1, so the latency depends on
+the tap window. For a PPDU alone the reference model gives 6,813 cycles with one user, 8,349 to
+8,382 with two, 11,343 with three and 14,415 with four.
 
 The next round starts when the last estimate of the round has been written to its bank, because the
 lane merge of the last forward transform uses both ports of the bank that the next round reads.
@@ -210,8 +216,9 @@ PPDU when the last inverse transform of round 3 has read it.
 
 Tap truncation writes up to 64 scattered taps of one user while the forward transform of another
 user reads its taps in one or two bursts. Reads have priority, and writes wait in a buffer of 16
-entries. A window of 64 taps puts at most 16 writes into any 64 consecutive output cycles. The
-testbench asserts that the buffer never overflows and that no tap is read before it has been written.
+entries. A window of 64 taps puts at most 16 writes into any 64 consecutive output cycles. Assertions in
+the RTL, which every testbench run evaluates, fail when the buffer overflows or when a forward
+transform starts before its user's taps are ready.
 
 Cycle budget
 ------------
@@ -244,3 +251,36 @@ symbol takes its sum from a bypass instead of the macro.
 The margin is 3.9%, so every pipeline stage added to the engine costs three cycles and must be
 counted. The reference model computes the schedule cycle by cycle from these figures and predicts
 each PPDU's latency; it gives 14,415 cycles for this case, as the testbench measures.
+
+Verification
+------------
+
+The testbench compares every estimate word with the reference model. In the runs that offer tones
+in every cycle, hold ``est_ready`` high and commit each configuration before its PPDU starts
+(workload, users_one, users_two, window_wrap, back_to_back, full_scale and the played part of
+errors), it also requires the latency of every PPDU to equal the model's prediction exactly, so a
+schedule that is one cycle late in any round fails.
+
+Two mutants of the mutation check survive, and no legal stimulus reaches them. Each removes the
+synchronous reset of one register whose next value depends only on registers that are reset
+themselves, so it differs only between the first and the second edge of a reset. A reset lasts at
+least four ``clk`` cycles, so the state at release is the same as without the mutant.
+
+============================== ===============================================================
+register                       why no legal test shows the lost reset
+============================== ===============================================================
+``u_cancel.fetch_valid``       It loads ``read_valid`` of the sequencer, which the first reset
+                               edge clears, so it holds 0 from the second edge. Its only loads
+                               are ``load_valid``, which is reset, and the enable of the
+                               cancellation clock gate, which the reset already holds on.
+``u_fft.u_twiddle2.out_token`` It is formed from the twiddle unit's position and activity and
+                               from the token of stage 2, all cleared by the first reset edge,
+                               so it is 0 from the second edge. Before that it can only make
+                               stage 3 take block attributes (direction, tag, scaling
+                               schedule), which are used only after the next start token, and
+                               that token loads them again.
+============================== ===============================================================
+
+The run ``signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants`` caught 28 of
+the 30 mutants drawn over all modules and 20 of the 20 in control logic. These two, mutants 20 and 8
+of its draw, were the survivors.

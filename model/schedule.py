@@ -22,9 +22,12 @@ PIPELINE = {
     "read_lead": 5,             # round start (first despread and bank read) to the first engine input
     "engine_depth": 530,         # D_ENGINE, engine input of a position to its output
     "lane_merge": 2,             # last engine output of a round to the first cycle of the next round
-    "forward_lead": 5,           # first tap read of a forward transform to its first engine input
-    "tap_write": 2,              # engine output to its entry in the tap write buffer
+    "tap_write": 1,              # engine output to its request at the tap memory
     "tap_buffer": 16,            # write buffer entries
+    "block_ready": 3,            # last output of an inverse transform to its user's taps ready
+    "write_ready": 2,            # last tap write of a user to its taps ready
+    "forward_lead": 6,           # taps ready, with the engine input free, to the first forward input
+    "forward_read": 4,           # tap read of a forward position to its engine input
     "handoff": 2,                # end of round 3 to the first estimate word
     "readout_words": 512,        # estimate words, one a cycle with est_ready high
     "readout_release": 2,        # est_last accepted to the first cycle of the next PPDU's round 2
@@ -34,11 +37,7 @@ PIPELINE = {
     "tone_interval": 2,          # at most one tone every two cycles
 }
 
-PLANNED = {"tap_write", "capture_release", "descriptor_release", "descriptor_to_tone"}
-
-# the forward transform of a user waits for the last tap write of its window to retire; set this
-# if the sequencer waits for the last output of the whole inverse transform instead
-WAIT_FOR_WHOLE_BLOCK = True
+PLANNED = {"descriptor_release", "descriptor_to_tone"}
 
 
 @dataclass
@@ -103,19 +102,20 @@ def run_round(start, users, window_start, window_length, pipeline=PIPELINE):
                 writes.append((begin + depth + position + pipeline["tap_write"], user))
     writes.sort()
 
+    # forward transforms once their taps are ready
     reads = set()
     forward = []
     engine_free = inverse[-1] + GRID
     wait = 0
     for user in range(users):
         last, _ = tap_buffer(writes, reads)
-        retired = last[user]
-        if WAIT_FOR_WHOLE_BLOCK:
-            retired = max(retired, inverse[user] + GRID - 1 + depth + pipeline["tap_write"])
-        begin = max(engine_free, retired + 1 + pipeline["forward_lead"])
+        ready = inverse[user] + GRID - 1 + depth + pipeline["block_ready"]
+        if user in last:
+            ready = max(ready, last[user] + pipeline["write_ready"])
+        begin = max(engine_free, ready + pipeline["forward_lead"])
         wait += begin - engine_free
         forward.append(begin)
-        reads.update(begin - pipeline["forward_lead"] + n for n in taps)
+        reads.update(begin - pipeline["forward_read"] + n for n in taps)
         engine_free = begin + GRID
 
     _, peak = tap_buffer(writes, reads)

@@ -247,6 +247,10 @@ module chest_tb;
   integer est_ready_mode;
   integer est_ready_percent;
 
+  // latency.hex holds only while tones are offered in every cycle, est_ready is high and each
+  // configuration is committed before its PPDU starts
+  reg latency_exact;
+
   // latency register checks
   integer check_count;
   integer check_done;
@@ -540,13 +544,16 @@ module chest_tb;
     if (!last_tone_seen[tag])
       fail("est_protocol", $sformatf("PPDU %0d: read-out ended without its last tone", tag));
     $display("FIGURE ready_cycles %0d", ready);
-    if (test_name == "workload" && tag < ppdus)
+    if (latency_exact && tag < ppdus)
       $display("ppdu %0d: ready_cycles %0d, model %0d", tag, ready, latency_mem[tag]);
     else
       $display("ppdu %0d: ready_cycles %0d", tag, ready);
     if (ready > READY_LIMIT)
       fail("ready_cycles", $sformatf("PPDU %0d: %0d cycles from the last tone to est_last, above %0d",
                                      tag, ready, READY_LIMIT));
+    if (latency_exact && tag < ppdus && ready !== latency_mem[tag])
+      fail("latency", $sformatf("PPDU %0d: %0d cycles from the last tone to est_last, the schedule gives %0d",
+                                tag, ready, latency_mem[tag]));
 
     if (compare_tag[tag]) begin
       if (accept_tag[tag] == 0 && mismatch_main[tag] != 0) begin
@@ -1734,7 +1741,9 @@ module chest_tb;
   endtask
 
   task automatic run_errors;
+    latency_exact = 1'b1;
     run_play(0);
+    latency_exact = 1'b0;
     final_status(case_status);
     clear_sticky(5'h1F);
     est_tag = OWN_TAG;
@@ -2112,6 +2121,7 @@ module chest_tb;
     desc_last = 1'b0;
     est_ready = 1'b0;
     est_ready_mode = 0;
+    latency_exact = 1'b0;
     est_ready_percent = 100;
     s_axi_awvalid = 1'b0;
     s_axi_awaddr = 12'd0;
@@ -2217,6 +2227,7 @@ module chest_tb;
 
     case (test_name)
       "workload", "users_one", "users_two", "window_wrap", "back_to_back", "full_scale": begin
+        latency_exact = 1'b1;
         run_play(0);
         final_status(case_status);
       end

@@ -1,0 +1,114 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES ?= 8
+FFT_WIDTH ?= 11
+
+PLATFORM_DIR := build/platform/asap7_m7
+FLOW_DIR ?= build/flow
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+ORFS_DIR := $(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_DIR)/results/asap7/chest/base
+
+# the platform sets DONT_USE_CELLS itself, so the addition goes on the command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/1_synth.v \
+	SDC_FILE=flow/constraints/chest_func.sdc REPORTS=$(REPORT_DIR)
+STAGE_SCRIPTS := flow/scripts/libraries.tcl $(PLATFORM_DIR)/derived
+
+.PHONY: ci platform synth floorplan scan pdn place timing image check-floorplan \
+	check-floorplan-cases check-gds check-gds-cases clean-flow
+
+# platform cut at M7
+platform: $(PLATFORM_DIR)/derived
+
+$(PLATFORM_DIR)/derived: flow/platform/derive.tcl
+	tclsh flow/platform/derive.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
+	touch $@
+
+# synthesis
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.v: $(PLATFORM_DIR)/derived flow/config.mk flow/constraints/chest_func.sdc $(wildcard rtl/*.v)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	rm -rf $(ORFS_DIR)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_DIR) \
+		NUM_CORES=$(NUM_CORES) FFT_WIDTH=$(FFT_WIDTH) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+		synth > $(LOG_DIR)/1_synth.log 2>&1 || (tail -30 $(LOG_DIR)/1_synth.log; false)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_DIR)/reports/asap7/chest/base/synth_stat.txt $(REPORT_DIR)/1_synth_stat.txt
+	@grep -m1 -i "cells" $(REPORT_DIR)/1_synth_stat.txt
+
+# own stages, each from the previous database
+define stage
+$(FLOW_DIR)/$(1).odb: $(2) flow/scripts/$(3).tcl $(STAGE_SCRIPTS)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(STAGE_ENV) $(OPENROAD) flow/scripts/$(3).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; false)
+endef
+
+$(eval $(call stage,2_1_floorplan,$(FLOW_DIR)/1_synth.v flow/constraints/chest_func.sdc,floorplan))
+$(eval $(call stage,2_2_scan,$(FLOW_DIR)/2_1_floorplan.odb,scan))
+$(eval $(call stage,2_3_pdn,$(FLOW_DIR)/2_2_scan.odb,pdn))
+$(eval $(call stage,3_place,$(FLOW_DIR)/2_3_pdn.odb flow/constraints/chest_func.sdc,place))
+
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+scan: $(FLOW_DIR)/2_2_scan.odb
+pdn: $(FLOW_DIR)/2_3_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# timing at placement, slow corner
+timing: $(FLOW_DIR)/3_place.odb
+	$(STAGE_ENV) MODE=func $(OPENROAD) flow/scripts/report_timing.tcl > $(LOG_DIR)/3_timing_func.log 2>&1 || (tail -30 $(LOG_DIR)/3_timing_func.log; false)
+	$(STAGE_ENV) MODE=shift SDC_FILE=flow/constraints/chest_shift.sdc $(OPENROAD) flow/scripts/report_timing.tcl > $(LOG_DIR)/3_timing_shift.log 2>&1 || (tail -30 $(LOG_DIR)/3_timing_shift.log; false)
+	@cat $(REPORT_DIR)/3_place_timing_func.summary $(REPORT_DIR)/3_place_timing_shift.summary
+
+# placement picture
+LEFS = $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*L_1x_*.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef))
+
+image: $(FLOW_DIR)/3_place.odb
+	echo 'read_db $(FLOW_DIR)/3_place.odb; write_def $(FLOW_DIR)/3_place.def' | openroad -no_init -exit > /dev/null
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_DIR)/3_place.def $(REPORT_DIR)/3_place.png \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) > $(LOG_DIR)/3_place_image.log 2>&1
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_DIR)/3_place.def $(REPORT_DIR)/3_place_cells.png --layers 235/0 \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) >> $(LOG_DIR)/3_place_image.log 2>&1
+
+# floorplan targets on the placed database
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	ODB=$(FLOW_DIR)/3_place.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+# each planted fault must be reported; a crash or a bare exit code is no catch
+check-floorplan-cases: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/tests
+	GOOD=$(FLOW_DIR)/3_place.odb BAD=$(FLOW_DIR)/tests/broken_floorplan.odb \
+		openroad -no_init -exit tests/cases/floorplan/break_floorplan.tcl
+	! ODB=$(FLOW_DIR)/tests/broken_floorplan.odb CONFIG=flow/config.mk \
+		openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/broken_floorplan.log
+	grep -q "instance TAP.* (TAPCELL" $(FLOW_DIR)/tests/broken_floorplan.log
+	grep -q "wire of .* at" $(FLOW_DIR)/tests/broken_floorplan.log
+	grep -q "tone_valid not on the west edge" $(FLOW_DIR)/tests/broken_floorplan.log
+	grep -q "u_bank_x_hi.u_macro is R180" $(FLOW_DIR)/tests/broken_floorplan.log
+	@echo "check-floorplan-cases: every planted fault reported"
+
+# no shape above M7 and none in the keep-out
+GDS ?= $(FLOW_DIR)/6_final.gds
+check-gds:
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(GDS)
+
+check-gds-cases:
+	$(PYTHON_EXE) tests/cases/gds_layers/make_cases.py $(FLOW_DIR)/tests/gds_layers
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/tests/gds_layers/clean.gds
+	! $(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/tests/gds_layers/m8_strap.gds > $(FLOW_DIR)/tests/m8_strap.log
+	grep -q "FAIL 1 shapes on M8" $(FLOW_DIR)/tests/m8_strap.log
+	! $(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/tests/gds_layers/m2_in_keepout.gds > $(FLOW_DIR)/tests/m2_in_keepout.log
+	grep -q "FAIL 1 shapes of 20/0 inside the keep-out" $(FLOW_DIR)/tests/m2_in_keepout.log
+	@echo "check-gds-cases: clean layout passed, both planted faults reported"
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# continuous integration, as .ci/run calls it
+ci:
+	bash scripts/ci.sh

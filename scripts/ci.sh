@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# runs the integration steps in order and counts them; a step that cannot run fails
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+        tail -25 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+    grep -h -E "^(SIGNOFF|FIGURE|BENCH)|verdict" "$log_dir/$name.log" | tail -15 | sed 's/^/   /'
+}
+
+cases_match() {
+    rm -rf build/ci/cases
+    python3 model/generate_cases.py --width 11 --out build/ci/cases > /dev/null
+    local case
+    for case in build/ci/cases/*/; do
+        diff -r "$case" "tests/cases/$(basename "$case")" || return 1
+    done
+}
+
+step model python3 -m unittest discover -v model
+step cases cases_match
+step function signoff run signoff/chest.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step flow make platform synth floorplan scan pdn place
+step timing make timing
+step early signoff run signoff/chest.toml --early build/flow/3_place.odb --out build/signoff/ci-early
+step floorplan make check-floorplan
+step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases
+
+echo
+[ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
