@@ -184,6 +184,90 @@ The forward output X[k] of user u is written to lane u of tone k in the bank as 
 (exact). The estimate word of tone k carries the lanes of round 3, with lanes at or above
 ``N_USERS`` sent as 0.
 
+Clocks, resets and modes
+------------------------
+
+================ ======= ======== =============================================================
+clock            port    period   use
+================ ======= ======== =============================================================
+``clk``          clk     1.0 ns   core and every macro
+``aclk``         aclk    2.0 ns   register file; divided from ``clk`` in the SoC, so its rising
+                                  edges fall on alternate ``clk`` rising edges
+================ ======= ======== =============================================================
+
+``aclk`` is a generated clock of ``clk`` on its own port, so the paths between the domains are
+synchronous and timed at 1 ns, and no synchronizer lies between them. The register file reads
+status and counters from ``clk`` registers directly, and the core reads the pending configuration
+from ``aclk`` registers directly. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every
+clock.
+
+``rst_n`` resets the core and ``aresetn`` the register file. Each passes a two-flop
+``chest_reset_sync`` of its own clock, and every flop that needs a reset takes it synchronously
+from that output, because the kit's scan flops have no reset pin. The clock must therefore run for
+at least four cycles while its reset is low. The handshake outputs of every port are forced low
+after their registers while the reset behind them is asserted, and every clock gate is enabled
+while its domain's reset is asserted, so that gated flops reset too. In scan mode the
+synchronizer is bypassed, so the reset port controls the flops directly.
+
+========= ============================= =====================================================
+mode      clocks                        case analysis
+========= ============================= =====================================================
+func      ``clk`` 1.0 ns, ``aclk`` 2 ns ``scan_en`` 0, ``scan_mode`` 0
+shift     both 10 ns, in phase          ``scan_en`` 1, ``scan_mode`` 1
+========= ============================= =====================================================
+
+Scan is full: every flop becomes a scan flop (SDFH) after synthesis, and eight chains are stitched
+by placement, balanced to within one flop, with a lockup latch where a chain passes from one clock
+to the other. Clock gates are ICG cells whose test enable is ``scan_en``. Port registers are not
+gated, so their clock arrival stays near the mean.
+
+Port budgets count from the mean clock arrival at the registers: 450 ps in and out on the west
+ports, 550 ps on the east ports and 900 ps on the AXI4-Lite port, with a minimum of 0. Every port is
+driven by a BUFx4_ASAP7_75t_L and loaded with 5 fF. In shift mode every port has 2.0 ns. The two
+reset inputs carry the only timing exceptions: a maximum delay of one period of their own clock to
+the first synchronizer stage, and no hold check, because they are asynchronous.
+
+Floorplan
+---------
+
+The die is 244.944 um by 153.09 um (1.6:1, 37,499 um2), with a core margin of 2.16 um. The
+synthesized standard cells, taps and macros at ``FFT_WIDTH`` 11 cover 17,768 um2, which is 53% of the
+core less the keep-out (33,507 um2). The keep-out is the south-east corner from x = 195.912 um and
+up to y = 51.03 um, one fifth of the width by one third of the height rounded outward to the site
+and row grid. It holds no rows, cells, pins, routing or straps on any layer, and the row above it is
+cut as well, because its lower rail would lie on the keep-out's edge.
+
+============== ================ ================================================================
+region         x (of width)     content
+============== ================ ================================================================
+west strip     0 to 0.13        tone and descriptor registers, capture control, west pins
+despread pair  about 0.12-0.34  the two despread macros against the north edge, mirrored to face
+                                each other across a 12 um channel that holds the accumulate logic
+centre column  0.34 to 0.47     AXI4-Lite registers and the north pins, clock entry, registers
+                                of the 128-bit buses
+estimate pairs about 0.47-0.88  banks X and Y, each a facing pair with the lane merge in its
+                                channel
+east strip     0.88 to 1        read-out and the east pins, above the keep-out
+south band     0.05 to 0.78     tap memory near the engine input, the three delay-line macros
+                                beside engine stages 1 to 3, the engine stages from west to east,
+                                cancellation under the centre column
+============== ================ ================================================================
+
+The macros keep R0 or MY, since their pins lie on one vertical edge in M4. The 256x128 macros are
+84 um tall and stand top-aligned at the north edge, so only the engine's sample path (2 x FFT_WIDTH bits) crosses
+the die, and it is registered.
+
+Power grid
+----------
+
+Signals and supplies share M1 to M7. M1 and M2 carry the rails, M5 straps of 0.12 um every 2.688 um
+(56 tracks) and M6 straps of 0.576 um every 5.376 um (84 tracks) form the mesh, and M5 joins the
+macros' M4 supply pins. M7 carries a VDD and a VSS strap of 4 um every 40 um, on which the feed points
+land: one array for each rail at a 40 um pitch, VSS offset by 20 um in x, none in the keep-out. A
+pair of closing straps along the keep-out's north edge (M6) and west edge (M5 and M7) joins the ends
+that the keep-out cuts. The M6 straps take 23% of that layer and the M7 straps 20%, which leaves M6
+and M7 room for the routes over the macros. The static drop limit is 3% of the supply on each rail.
+
 Schedule and interlocks
 -----------------------
 

@@ -82,6 +82,15 @@ proc place_macro_at {pattern master x y orientation} {
     set inst [lindex $matches 0]
     set x [expr {$::margin + round(($x - $::margin) / $::site_width) * $::site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+    # place_macro snaps y to the row grid, but the 84 um macros are no whole
+    # number of rows, so the exact location is set again to keep their tops on
+    # the core's north edge
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] location_x location_y
+    set shift [expr {round($y * $dbu) - [[$inst getBBox] yMin]}]
+    $inst setLocation $location_x [expr {$location_y + $shift}]
     $inst setPlacementStatus FIRM
 }
 
@@ -138,8 +147,8 @@ proc ports {patterns} {
 set west [ports {tone_* desc_*}]
 set east [ports {est_*}]
 set north [ports {clk aclk rst_n aresetn scan_* s_axi_*}]
-set north_left [expr {0.34 * $die_width}]
-set north_right [expr {0.47 * $die_width}]
+set north_left [expr {0.34 * $die_width + 1.0}]
+set north_right [expr {0.47 * $die_width - 1.0}]
 set east_bottom [expr {$keepout_top + 2.0}]
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:$east_bottom-$die_height
