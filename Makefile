@@ -112,3 +112,17 @@ clean-flow:
 # continuous integration, as .ci/run calls it
 ci:
 	bash scripts/ci.sh
+
+.PHONY: check-reset-x check-reset-x-fails
+
+# no control output unknown after either reset, in four-state simulation
+check-reset-x:
+	bash scripts/check_reset_x.sh
+
+# the planted fault must be reported by name; a crash or a bare exit code is no catch
+check-reset-x-fails:
+	@mkdir -p build/reset_x
+	! bash scripts/check_reset_x.sh --fault tests/cases/reset_x/est_valid_not_reset.patch > build/reset_x/fault.log 2>&1
+	grep -q "^unknown est_valid = x" build/reset_x/fault.log
+	grep -q "^reset_x FAIL" build/reset_x/fault.log
+	@echo "check-reset-x-fails: the planted fault was reported"

@@ -22,9 +22,9 @@ or run that covers the finding and says whether it has run.
      - serious
      - All inverse transforms of a round, then all forward transforms. The forward transform of user u starts
        only after the last tap write of its inverse transform has retired.
-     - Bench runs users_one, users_two, window_wrap and workload, compared bit for bit with the reference
-       model; RTL assertions in ``chest_taps`` (no buffer overflow, no forward read before the user's taps
-       are ready).
+     - Testbench runs users_one, users_two, window_wrap and workload, compared bit for bit with the
+       reference model and with each PPDU's latency held to the schedule model exactly; RTL assertions in
+       ``chest_taps`` (no buffer overflow, no forward start before the user's taps are ready). All pass.
    * - R2
      - Two PPDUs in flight: a one-user PPDU captured while a four-user PPDU is still in its forward
        transforms overwrites the user count and coefficients, and a single latency counter measures the
@@ -32,59 +32,65 @@ or run that covers the finding and says whether it has run.
      - serious
      - Next-PPDU and active descriptor sets, one PPDU in the engine, configuration latched at round 1, last-tone
        times kept for two PPDUs.
-     - Bench run back_to_back (four users, then one, then two), each compared with the model and its latency
-       held to 15,000 cycles.
+     - Testbench run back_to_back (four users, then one, then two), each compared with the model and its
+       latency held to 15,000 cycles and to the schedule model. Passes (14,415, 8,369, 8,361 cycles).
    * - R3
      - One user, four symbols, channel 10,000: the 16-bit despread lane reaches 40,000 and saturates to a wrong
        value.
      - serious
      - Each tone is shifted right by log2 of the symbol count with rounding before it is accumulated; the sum
        saturates and sets a sticky bit.
-     - Model tests and bench run full_scale with one, two and four symbols, including the saturating corner
-       and the sticky bit.
+     - Model tests and testbench run full_scale with one, two and four symbols, including the saturating
+       corner and the sticky bit. Both pass.
    * - R4
      - The despread slot (44.65 um) is narrower than the macro pair with its channel and halos (49.44 um), and
        cancellation in the centre column fills 62 to 73% of it where four 128-bit buses and 134 pins meet.
      - serious
      - Despread pair at 0.12 to 0.34 of the width; cancellation products in the south band under the column;
        the column keeps the AXI registers, the bus registers and the clock entry.
-     - Floorplan and global placement run: macro legality, placement density and congestion of the column,
-       recorded in runs/.
+     - Run 3 (floorplan and global placement): macros legal, R0 or MY, against the north edge, 53.1%
+       utilization, setup met at placement; recorded in runs/. The congestion map of the column needs a
+       global route, which has not run yet.
    * - R5
      - Latency counted to the first ``est_valid`` (13,956 cycles) although the estimates are ready only when
        all 512 tones have left; the last beat comes at 14,467, a margin of 3.6%, not 7%.
      - moderate
      - The figure ``ready_cycles`` counts to the ``est_last`` beat, and the budget is restated.
-     - Bench run workload prints ``FIGURE ready_cycles`` for each PPDU with ``est_ready`` high and fails above
-       15,000.
+     - Testbench run workload prints ``FIGURE ready_cycles`` for each PPDU with ``est_ready`` high and fails
+       above 15,000. Passes at 14,415.
    * - R6
      - ``rst_n`` falls while read-out streams: the registered ``est_valid`` stays high until the synchronized
        reset acts, so a word is taken from logic already in reset. ``tone_ready`` likewise.
      - moderate
      - Handshake outputs are gated with the synchronized reset after their registers, and the clock runs
        during reset for at least four cycles.
-     - Bench runs reset_core and reset_axi: each reset alone in mid-traffic, no transfer while its logic is in
-       reset, and an access in the first cycle after it ends.
+     - Testbench runs reset_core and reset_axi: each reset alone in mid-traffic, no transfer while its logic
+       is in reset, and an access in the first cycle after it ends. Both pass.
    * - R7
      - A one-cycle error pulse on a ``clk`` edge that is also an ``aclk`` edge is missed by the register file,
        so half of such events are lost.
      - moderate
      - Status and counters are levels in the ``clk`` domain read by the register file; requests from ``aclk``
        act once.
-     - Bench run errors raises each error on both ``clk`` phases and checks each sticky bit and the clear.
+     - Testbench run errors raises each error on both ``clk`` phases and checks each sticky bit and the clear.
+       Passes.
    * - R8
      - Flops behind a clock gate never reset, because all resets are synchronous and the gate is closed during
        reset; stale start tokens survive.
      - moderate
      - Every clock gate is enabled while its domain's synchronized reset is asserted.
-     - Four-state reset simulation in Icarus with no control output unknown after reset (not yet written);
-       gate-level runs of sign-off from random starts (not yet run).
+     - Four-state reset simulation in Icarus (``make check-reset-x``): no control output is unknown after
+       either reset, including resets in mid-traffic; passes, and a planted fault is reported. It does not
+       cover the gate enables themselves: removing the reset term from any of the six clock-gate enables
+       leaves every control output known, because those gates clock only data registers that are written
+       before use. Gate-level runs of sign-off from random starts are still to run.
    * - R9
      - Software changes both scaling schedules in two writes, and a PPDU that starts between them uses a new
        inverse and an old forward schedule.
      - moderate
      - Shadow configuration with a commit bit, latched by each PPDU at round 1.
-     - Bench run config_change: each PPDU must match one whole configuration.
+     - Testbench run config_change: each PPDU must match one whole configuration, with the commit swept
+       across the start. Passes.
    * - R10
      - The plan counted 2,800 macro signal inputs for hold repair; the LEFs give 1,332.
      - note

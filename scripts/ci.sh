@@ -42,7 +42,8 @@ step flow make platform synth floorplan scan pdn place
 step timing make timing
 step early signoff run signoff/chest.toml --early build/flow/3_place.odb --out build/signoff/ci-early
 step floorplan make check-floorplan
-step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases
+step reset-x make check-reset-x
+step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails
 
 echo
 [ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"
