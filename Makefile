@@ -126,3 +126,18 @@ check-reset-x-fails:
 	grep -q "^unknown est_valid = x" build/reset_x/fault.log
 	grep -q "^reset_x FAIL" build/reset_x/fault.log
 	@echo "check-reset-x-fails: the planted fault was reported"
+
+.PHONY: check-vt-share check-vt-share-fails
+
+# SLVT share of the placed cells
+check-vt-share: $(FLOW_DIR)/3_place.odb
+	ODB=$(FLOW_DIR)/3_place.odb openroad -no_init -exit scripts/check_vt_share.tcl
+
+# a copy with every cell swapped to SLVT must fail with its message
+check-vt-share-fails: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/tests
+	GOOD=$(FLOW_DIR)/3_place.odb BAD=$(FLOW_DIR)/tests/slvt_heavy.odb \
+		openroad -no_init -exit tests/cases/vt_share/make_slvt_heavy.tcl > $(FLOW_DIR)/tests/vt_share.log 2>&1
+	! ODB=$(FLOW_DIR)/tests/slvt_heavy.odb openroad -no_init -exit scripts/check_vt_share.tcl >> $(FLOW_DIR)/tests/vt_share.log 2>&1
+	grep -q "^vt_share: FAIL SLVT" $(FLOW_DIR)/tests/vt_share.log
+	@echo "check-vt-share-fails: the planted fault was reported"

@@ -43,7 +43,8 @@ step timing make timing
 step early signoff run signoff/chest.toml --early build/flow/3_place.odb --out build/signoff/ci-early
 step floorplan make check-floorplan
 step reset-x make check-reset-x
-step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails
+step vt-share make check-vt-share
+step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails check-vt-share-fails
 
 echo
 [ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"

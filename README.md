@@ -27,7 +27,7 @@ that adds this README, and the testbench figures are from the same commit.
 | cells | about 47,000 (estimate) | 62,679 at `FFT_WIDTH` 11, the nearest width | run 2 |
 | utilization over the core less the keep-out | 53% | 53.1% after floorplan, 54.4% after placement | run 3 |
 | outline | 1.6:1 | 244.944 x 153.09 um, 37,499 um2 | run 3 |
-| SLVT share of cells | at most 28% | 15.1% at synthesis | run 2 |
+| SLVT share of cells | at most 28% | 9.0% of the placed cells (`make check-vt-share`) | run 3 |
 | static IR drop per rail | at most 3% | not measured by sign-off yet | |
 | no shapes on V7, M8, V8, M9 | none | no GDS yet; the check is shown on test layouts | |
 | setup and hold in shift mode | met | setup +5,553 ps, hold +17.4 ps at SS at placement | run 3 |
