@@ -19,7 +19,7 @@ STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(FLOW_DIR) NETLIST=$(FLOW_DIR
 STAGE_SCRIPTS := flow/scripts/libraries.tcl $(PLATFORM_DIR)/derived
 
 .PHONY: ci platform synth floorplan scan pdn place timing image check-floorplan \
-	check-floorplan-cases check-gds check-gds-cases clean-flow
+	check-floorplan-cases check-gds check-gds-cases clean-flow scan-stitch cts grt grt-image drt
 
 # platform cut at M7
 platform: $(PLATFORM_DIR)/derived
@@ -48,6 +48,9 @@ $(FLOW_DIR)/$(1).odb: $(2) flow/scripts/$(3).tcl $(STAGE_SCRIPTS)
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/$(3).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; false)
 endef
 
+# from the tree on, both corners are loaded
+CORNER_SCRIPTS := flow/scripts/corners.tcl flow/scripts/stage_summary.tcl
+
 $(eval $(call stage,2_1_floorplan,$(FLOW_DIR)/1_synth.v flow/constraints/chest_func.sdc,floorplan))
 $(eval $(call stage,2_2_scan,$(FLOW_DIR)/2_1_floorplan.odb,scan))
 $(eval $(call stage,2_3_pdn,$(FLOW_DIR)/2_2_scan.odb,pdn))
@@ -57,6 +60,22 @@ floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan: $(FLOW_DIR)/2_2_scan.odb
 pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+
+$(eval $(call stage,4_1_scan_stitch,$(FLOW_DIR)/3_place.odb,scan_stitch))
+$(eval $(call stage,4_2_cts,$(FLOW_DIR)/4_1_scan_stitch.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS),cts))
+$(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/routing_layers.tcl,grt))
+$(eval $(call stage,5_2_drt,$(FLOW_DIR)/5_1_grt.odb,drt))
+
+scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
+cts: $(FLOW_DIR)/4_2_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+drt: $(FLOW_DIR)/5_2_drt.odb
+
+# congestion map of the global route, from a session with the GUI
+grt-image: $(FLOW_DIR)/5_1_grt.odb
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) \
+		flow/scripts/grt_image.tcl > $(LOG_DIR)/5_1_grt_image.log 2>&1 || (tail -30 $(LOG_DIR)/5_1_grt_image.log; false)
+	$(PYTHON_EXE) flow/scripts/heatmap.py $(REPORT_DIR)/5_1_grt_congestion.csv $(REPORT_DIR)/5_1_grt_congestion.png
 
 # timing at placement, slow corner
 timing: $(FLOW_DIR)/3_place.odb
@@ -75,9 +94,9 @@ image: $(FLOW_DIR)/3_place.odb
 	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_DIR)/3_place.def $(REPORT_DIR)/3_place_cells.png --layers 235/0 \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) >> $(LOG_DIR)/3_place_image.log 2>&1
 
-# floorplan targets on the placed database
-check-floorplan: $(FLOW_DIR)/3_place.odb
-	ODB=$(FLOW_DIR)/3_place.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+# floorplan and scan targets on the placed and stitched database
+check-floorplan: $(FLOW_DIR)/4_1_scan_stitch.odb
+	ODB=$(FLOW_DIR)/4_1_scan_stitch.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
 # each planted fault must be reported; a crash or a bare exit code is no catch
 check-floorplan-cases: $(FLOW_DIR)/3_place.odb
@@ -141,3 +160,21 @@ check-vt-share-fails: $(FLOW_DIR)/3_place.odb
 	! ODB=$(FLOW_DIR)/tests/slvt_heavy.odb openroad -no_init -exit scripts/check_vt_share.tcl >> $(FLOW_DIR)/tests/vt_share.log 2>&1
 	grep -q "^vt_share: FAIL SLVT" $(FLOW_DIR)/tests/vt_share.log
 	@echo "check-vt-share-fails: the planted fault was reported"
+
+.PHONY: check-scan-shift check-scan-shift-fails
+
+# every chain shifted through in simulation of the stitched netlist
+check-scan-shift: $(FLOW_DIR)/4_1_scan_stitch.odb
+	ODB=$(FLOW_DIR)/4_1_scan_stitch.odb bash scripts/check_scan_shift.sh
+
+# the planted faults must be reported by name; a crash or a bare exit code is no catch
+check-scan-shift-fails: $(FLOW_DIR)/4_1_scan_stitch.odb
+	@mkdir -p build/scan_shift
+	GOOD=$(FLOW_DIR)/4_1_scan_stitch.odb BAD=build/scan_shift/broken_chains.odb \
+		openroad -no_init -exit tests/cases/scan_shift/break_chain.tcl > build/scan_shift/broken_chains.log 2>&1
+	! ODB=build/scan_shift/broken_chains.odb bash scripts/check_scan_shift.sh >> build/scan_shift/broken_chains.log 2>&1
+	grep -q "^trace: chains unbalanced, [0-9]* to [0-9]* flops" build/scan_shift/broken_chains.log
+	grep -q "^trace: 2 scan flops on no chain" build/scan_shift/broken_chains.log
+	grep -q "^chain 6: [0-9]* of [0-9]* bits wrong" build/scan_shift/broken_chains.log
+	grep -q "^scan_shift FAIL" build/scan_shift/broken_chains.log
+	@echo "check-scan-shift-fails: both planted faults were reported"

@@ -234,23 +234,33 @@ verdict "scan flops" $problems " ($flops SDFH, SE on scan_en)"
 # a chain runs from scan_in[i] through SI to QN of each flop, and through
 # buffers, inverters and lockup latches, to scan_out[i].
 proc follow {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop [[$inst findITerm QN] getNet]] }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { return [list pass [$output getNet]] }
+    set start [$net getName]
+    set nets [list $net]
+    # a flop's output can also feed functional buffers, so every buffered
+    # branch is searched for the next scan input
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set branches {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop [[$inst findITerm QN] getNet]] }
+                if {[string match DLL* $master] && $pin eq "D"} { return [list pass [[$inst findITerm Q] getNet]] }
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend branches [$output getNet] }
+                    }
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { return [list end [$bterm getName]] }
             }
         }
-        if {[string match DLL* $master] && $pin eq "D"} { return [list pass [[$inst findITerm Q] getNet]] }
+        set nets $branches
     }
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { return [list end [$bterm getName]] }
-    }
-    return [list lost [$net getName]]
+    return [list lost $start]
 }
 
 set chains [dict get $config SCAN_CHAINS]

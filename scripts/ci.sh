@@ -38,13 +38,14 @@ cases_match() {
 step model python3 -m unittest discover -v model
 step cases cases_match
 step function signoff run signoff/chest.toml --only lock,design,bench,mutants --out build/signoff/ci-function
-step flow make platform synth floorplan scan pdn place
+step flow make platform synth floorplan scan pdn place scan-stitch
 step timing make timing
-step early signoff run signoff/chest.toml --early build/flow/3_place.odb --out build/signoff/ci-early
+step early signoff run signoff/chest.toml --early build/flow/4_1_scan_stitch.odb --out build/signoff/ci-early
 step floorplan make check-floorplan
+step scan-shift make check-scan-shift
 step reset-x make check-reset-x
 step vt-share make check-vt-share
-step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails check-vt-share-fails
+step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails check-vt-share-fails check-scan-shift-fails
 
 echo
 [ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"

@@ -43,7 +43,16 @@ from = ["rst_n", "aresetn"]
 reason = "the resets are asserted asynchronously at their ports"
 modes = ["func"]
 
-# clocks, resets and scan ports have no prefix entry in func
+# the scan ports carry nothing in func; they keep half a core cycle outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# clocks and resets have no prefix entry in func
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -61,9 +61,11 @@ set_input_delay {*}$register -min 0 $axi_in
 set_output_delay {*}$register -max 900 $axi_out
 set_output_delay {*}$register -min 0 $axi_out
 
-# north: scan ports, idle in this mode and held to a full core cycle
-set_input_delay {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
+# north: scan ports, idle in this mode, with half a core cycle outside
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -20,9 +20,11 @@ set dbu [$tech getDbUnitsPerMicron]
 # the outline is 1.6:1 and sized so that the synthesized cells, taps and
 # macros (17,768 um2 at FFT_WIDTH 11) fill 53% of the core less the keep-out.
 # Both sides are whole multiples of the row height and site width, so the
-# core's rows and the keep-out's edges fall on the grid.
-set die_width 244.944
-set die_height 153.09
+# core's rows and the keep-out's edges fall on the grid. The height is also a
+# multiple of eight rows, which puts the north macros, whose tops meet the
+# core edge, on the M4 track grid (48 nm) that their pins need.
+set die_width 245.376
+set die_height 153.36
 set margin 2.16
 set site_width 0.054
 set row_height 0.27

@@ -26,6 +26,12 @@ set utilization [expr {$cell_area / $free_area}]
 set density [expr {min(0.9, $utilization + 0.12)}]
 puts [format "place: utilization %.1f%%, target density %.2f" [expr {100 * $utilization}] $density]
 
+# tie cells
+# synthesis leaves one tie cell for many loads across the die, so each load
+# gets a tie cell of its own beside it
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+
 # global placement
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
