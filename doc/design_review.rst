@@ -49,8 +49,9 @@ or run that covers the finding and says whether it has run.
      - Despread pair at 0.12 to 0.34 of the width; cancellation products in the south band under the column;
        the column keeps the AXI registers, the bus registers and the clock entry.
      - Run 3 (floorplan and global placement): macros legal, R0 or MY, against the north edge, 53.1%
-       utilization, setup met at placement; recorded in runs/. The congestion map of the column needs a
-       global route, which has not run yet.
+       utilization, setup met at placement. Runs 4 and 5 route globally with no overflow; the congestion map
+       shows the west pin strip and the mouths of the macro channels as the hot spots, not the column.
+       Recorded in runs/.
    * - R5
      - Latency counted to the first ``est_valid`` (13,956 cycles) although the estimates are ready only when
        all 512 tones have left; the last beat comes at 14,467, a margin of 3.6%, not 7%.
@@ -95,4 +96,5 @@ or run that covers the finding and says whether it has run.
      - The plan counted 2,800 macro signal inputs for hold repair; the LEFs give 1,332.
      - note
      - Corrected in the plan.
-     - Hold repair counts in the run records (not yet run).
+     - Run records 4 and 5: 4,025 hold buffers after global route in run 5; in run 4, 61 of them end at macro
+       inputs, after the macros were clocked about 45 ps ahead of their registers (290 before).

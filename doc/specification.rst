@@ -230,11 +230,12 @@ the first synchronizer stage, and no hold check, because they are asynchronous.
 Floorplan
 ---------
 
-The die is 244.944 um by 153.09 um (1.6:1, 37,499 um2), with a core margin of 2.16 um. The
-synthesized standard cells, taps and macros at ``FFT_WIDTH`` 11 cover 17,768 um2, which is 53% of the
-core less the keep-out (33,507 um2). The keep-out is the south-east corner from x = 195.912 um and
-up to y = 51.03 um, one fifth of the width by one third of the height rounded outward to the site
-and row grid. It holds no rows, cells, pins, routing or straps on any layer, and the row above it is
+The die is 245.376 um by 153.36 um (1.6:1, 37,631 um2), with a core margin of 2.16 um. The
+synthesized standard cells, taps and macros at ``FFT_WIDTH`` 11 cover 17,777 um2, which is 52.9% of the
+core less the keep-out (33,621 um2). The height is a multiple of eight rows, so that the north
+macros, whose tops meet the core edge, keep their M4 pins on the 48 nm track grid. The keep-out is the
+south-east corner from x = 196.301 um and up to y = 51.12 um, one fifth of the width by one third of
+the height rounded outward to the site and row grid. It holds no rows, cells, pins, routing or straps on any layer, and the row above it is
 cut as well, because its lower rail would lie on the keep-out's edge.
 
 ============== ================ ================================================================

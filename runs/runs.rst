@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something, newest last. Timing is func mode at the slow corner (SS, 0.63 V,
 100 C) with placement parasitics and ideal clocks, 5% OCV, 10% on the macros and 30 ps of setup
-uncertainty. Area is the synthesized standard-cell area without macros. Overflow and DRC need a
-global and a detailed route, which no run has reached yet.
+uncertainty. Area is the synthesized standard-cell area without macros. Runs 1 to 3 stop at
+placement with ideal clocks; run 4 was extracted once by OpenRCX after detailed routing, and run 5
+uses global-route parasitics. Hold is the worst of SS and FF where both ran.
 
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overflow DRC     cells  area (um2)
@@ -12,6 +13,8 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 1   before 958dee8, width 12        placement -349     -63,534  +11.9     not run  not run 71,065 not recorded
 2   958dee8, width 11, 235 x 147 um placement -28.4    -117.0   +11.7     not run  not run 62,679 7,660
 3   dbe26b8, outline 245 x 153 um   placement +38.3    0        +17.4     not run  not run 62,679 7,660
+4   back-end scripts, 244.9 x 153.1 routed    +11.6    0        -0.9 (FF) 0        0       67,438 not recorded
+5   19d265b, outline 245.4 x 153.4  global    +0.3     0        +2.1 (FF) 0        not run 67,480 not recorded
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 Records
@@ -22,3 +25,5 @@ Records
 - ``02_width_11.rst``: the choice of ``FFT_WIDTH`` from the cell counts at widths 11 to 14, and
   placed timing within 30 ps of the period.
 - ``03_outline.rst``: the outline set from 53% utilization.
+- ``04_back_end.rst``: clock trees, the macros' clock pins, global and detailed routing, and the
+  outline height fitted to the M4 track grid.

@@ -179,8 +179,7 @@ foreach inst [$block getInsts] {
 set core_box [$block getCoreArea]
 set free_area [expr {[$core_box dx] * double([$core_box dy]) / $dbu / $dbu
     - ([$core_box xMax] / double($dbu) - $keepout_left) * ($keepout_top - $margin)}]
-set needed_height [expr {sqrt($cell_area / 0.53 / (1.0 - 1.0 / 15) / 1.6) + 2 * $margin}]
-puts [format "floorplan: cells, taps and macros %.0f um2, %.1f%% of %.0f um2; 53%% needs about %.0f x %.0f um" \
-    $cell_area [expr {100 * $cell_area / $free_area}] $free_area [expr {1.6 * $needed_height}] $needed_height]
+puts [format "floorplan: cells, taps and macros %.0f um2, %.1f%% of %.0f um2" \
+    $cell_area [expr {100 * $cell_area / $free_area}] $free_area]
 
 write_db $env(RESULTS)/2_1_floorplan.odb
