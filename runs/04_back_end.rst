@@ -65,6 +65,9 @@ cells                   67,438         67,438         67,480
 utilization             56.2%          56.2%          56.0%
 ======================= ============== ============== ==============
 
+Run 5 then routed in detail with no violation in 15 minutes on 8 threads (``Number of violations =
+0`` after the last pass, 652,208 vias). Its timing after detailed routing has not been extracted yet.
+
 Open: the FF hold misses of run 4 need an ECO stage, utilization after the tree lies at 56%, just
 inside the 53% +/- 3 band, and shift-mode timing after the tree, extraction as a stage, GDS and the
 sign-off run have not run. In run 5 the tree stage read the functional constraints just before the

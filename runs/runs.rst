@@ -5,7 +5,7 @@ Every run that decided something, newest last. Timing is func mode at the slow c
 100 C) with placement parasitics and ideal clocks, 5% OCV, 10% on the macros and 30 ps of setup
 uncertainty. Area is the synthesized standard-cell area without macros. Runs 1 to 3 stop at
 placement with ideal clocks; run 4 was extracted once by OpenRCX after detailed routing, and run 5
-uses global-route parasitics. Hold is the worst of SS and FF where both ran.
+was routed in detail but its timing, marked (g), is still that of global route. Hold is the worst of SS and FF where both ran.
 
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overflow DRC     cells  area (um2)
@@ -14,7 +14,7 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 2   958dee8, width 11, 235 x 147 um placement -28.4    -117.0   +11.7     not run  not run 62,679 7,660
 3   dbe26b8, outline 245 x 153 um   placement +38.3    0        +17.4     not run  not run 62,679 7,660
 4   back-end scripts, 244.9 x 153.1 routed    +11.6    0        -0.9 (FF) 0        0       67,438 not recorded
-5   19d265b, outline 245.4 x 153.4  global    +0.3     0        +2.1 (FF) 0        not run 67,480 not recorded
+5   19d265b, outline 245.4 x 153.4  routed    +0.3 (g) 0        +2.1 (FF) 0        0       67,480 not recorded
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 Records

@@ -15,8 +15,9 @@ hatched at the south-east corner.
 
 ## Status
 
-Not signed off. The block is placed, stitched, clocked and globally routed on its final outline
-(run 5), and the same flow has routed it once on the previous outline with no DRC violation (run 4).
+Not signed off. The block is placed, stitched, clocked and routed on its final outline with no
+overflow and no detailed-routing violation (run 5); its timing after detailed routing is not yet
+extracted. The same flow on the previous outline (run 4) was extracted once.
 Extraction as a stage, the ECO stage, GDS, the hand-off views and the whole sign-off run are still
 to come. Figures come from the runs named in `runs/runs.rst`, made from the scripts of commit
 19d265b; the testbench figures are from the same commit.
