@@ -2,10 +2,11 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is func mode at the slow corner (SS, 0.63 V,
-100 C) with placement parasitics and ideal clocks, 5% OCV, 10% on the macros and 30 ps of setup
-uncertainty. Area is the synthesized standard-cell area without macros. Runs 1 to 3 stop at
-placement with ideal clocks; run 4 was extracted once by OpenRCX after detailed routing, and run 5
-was routed in detail but its timing, marked (g), is still that of global route. Hold is the worst of SS and FF where both ran.
+100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty. Runs 1 to 3 stop at
+placement and use placement parasitics with ideal clocks. Run 4 was extracted once by OpenRCX after
+detailed routing. Run 5 was routed in detail, but its timing, marked (g), is still that of global
+route. Hold is the worst of SS and FF where both ran. Area is the synthesized standard-cell area
+without macros.
 
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overflow DRC     cells  area (um2)
