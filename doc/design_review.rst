@@ -98,3 +98,66 @@ or run that covers the finding and says whether it has run.
      - Corrected in the plan.
      - Run records 4 and 5: 4,025 hold buffers after global route in run 5; in run 4, 61 of them end at macro
        inputs, after the macros were clocked about 45 ps ahead of their registers (290 before).
+
+Second reading of the plan
+--------------------------
+
+Four more cases were found by reading the plan and the requirements, without running anything. Each
+was then checked against the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 30
+
+   * - id
+     - failing case
+     - outcome
+     - fix
+     - covered by
+   * - S1
+     - ``rst_n`` is pulsed after 1,000 tones of a four-symbol PPDU. The block drops the PPDU and its
+       descriptor, but a tone source that goes on with tone 1,001 has the rest captured as the next PPDU,
+       and every later PPDU is paired with the descriptor before its own. A reset between descriptor beats
+       leaves a tail that is read as a header.
+     - held for the plan; fixed in the interface manual
+     - The interface manual (Resets) makes ``rst_n`` the reset of the tone source, the descriptor source
+       and the detector as well: each abandons what it was sending, and traffic restarts with beat 0 of a
+       new descriptor and the first tone of its PPDU.
+     - Testbench run reset_core resets the core after three beats of the first descriptor, after 300
+       tones of the first PPDU, during the read-out of PPDU 1 with the descriptor of PPDU 2 held (the run
+       asserts that ``DESC_FULL`` is set before and clear after the reset), and during the rounds of
+       PPDU 2; after each the sources start again with a new descriptor, and every later PPDU matches
+       the model. Passes. A source that does not abandon its PPDU cannot be told apart by the block,
+       so that case is a rule for the SoC and is not tested.
+   * - S2
+     - The SoC's clock divider delivers ``aclk`` 40 ps after ``clk``. A path from a ``clk`` status
+       register to an ``aclk`` read register with 5 ps of hold slack then fails by about 27 ps in
+       silicon, while the block signs off clean, and the SoC top cannot see the path in the Liberty view.
+     - held for the plan; fixed
+     - The specification (Clocks, resets and modes) and the interface manual (Integration) set a limit of
+       20 ps of skew between the two clock ports, either way, for the SoC top to check. The constraints of
+       both modes add it to the uncertainty of every path between the clocks: 50 ps for setup and 28 ps
+       for hold.
+     - The func and shift constraints, which the flow's repairs and sign-off read. Run 6 is the first run
+       with them (figures in its run record).
+   * - S3
+     - PPDU A has four users and PPDU B two. Lanes 2 and 3 of the bank still hold A's estimates when B's
+       rounds read it, so nonzero coefficients of absent users in B's descriptor would mix A's channels
+       into B, and read-out would send A's values in the upper lanes.
+     - held for the plan; already handled
+     - Settled by the specification and the interface manual before this reading: coefficients of users
+       at or above ``N_USERS`` are ignored, the cancellation sum runs over present users only, and lanes
+       of absent users are sent as 0. The cancellation unit zeroes the estimates of absent users, and the
+       read-out clears their lanes.
+     - Testbench run back_to_back plays four users, then one, then two, with every coefficient of an
+       absent user drawn at magnitude 1.5 rather than 0, and compares every word, absent lanes included,
+       with the model. Passes.
+   * - S4
+     - Software sets the tap window to start 500 with 64 taps. Read as ending at tap 511, the window keeps
+       12 taps and discards the main part of a channel that arrives slightly early.
+     - held for the plan; already handled
+     - Settled by the specification before this reading: the offset of tap n is (n - start) mod 512, so
+       the window wraps past 511.
+     - Model test ``test_window_taken_modulo_512`` (taps 505 and 10 kept by this window, tap 10 lost by
+       one cut at 511) and testbench run window_wrap, which now has a third PPDU with four users, start
+       500 and length 64, and channels that begin six taps before tap 0. Both pass.

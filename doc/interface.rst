@@ -255,3 +255,42 @@ alone            AXI transaction in progress is dropped. The PPDU in flight fini
 ================ ===========================================================================
 
 After either reset is released, a transfer on its ports may complete in the first cycle.
+
+``rst_n`` is also the reset of the tone source, the descriptor source and the detector. The block
+drops what it held, but the ports carry no marker that would let it tell the rest of a PPDU or a
+descriptor from a new one, so each source abandons what it was sending when ``rst_n`` is asserted:
+
+- the tone source drops the PPDU in progress, and after the release its first tone is the first
+  tone of a PPDU whose descriptor is offered after the release;
+- the descriptor source drops a descriptor partly or wholly sent, including one already held in the
+  next-PPDU set, and after the release its first beat is beat 0 of a new descriptor;
+- the detector drops the words of a PPDU whose read-out the reset cut; the next word that it
+  receives is tone 0 of a new PPDU.
+
+A source that went on where it stopped would have its remaining tones captured as the next PPDU and
+its remaining beats read as a new header, and every later PPDU would be paired with the wrong
+descriptor until the sources were reset together.
+
+Integration
+-----------
+
+These are the conditions that the SoC meets around the block; the block's own checks cannot see
+them.
+
+========================== =============================================================================
+condition                  requirement
+========================== =============================================================================
+clock skew at the ports    a rising edge of ``aclk`` reaches its port at most 20 ps before or after the
+                           coincident rising edge of ``clk`` at its port. The block times its paths
+                           between the two clocks with that skew added to the uncertainty, and its
+                           timing views carry no check for those internal paths, so the SoC top checks
+                           the limit on its own clock tree.
+``aclk``                   divided from ``clk`` by two, rising on alternate ``clk`` rising edges
+resets                     ``rst_n`` resets the tone source, the descriptor source and the detector with
+                           the block (Resets); each reset is held low for at least four cycles of its
+                           running clock
+port timing                the logic outside each port takes at most its budget of the specification
+                           (450 ps west, 550 ps east, 900 ps on the AXI4-Lite port), counted from the
+                           mean clock arrival at the block's registers
+scan                       ``scan_en`` and ``scan_mode`` are 0 in functional operation
+========================== =============================================================================

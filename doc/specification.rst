@@ -201,6 +201,13 @@ status and counters from ``clk`` registers directly, and the core reads the pend
 from ``aclk`` registers directly. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every
 clock.
 
+The SoC brings ``clk`` and ``aclk`` to their ports with at most 20 ps of skew between coincident
+rising edges, either way. The block cannot see that skew, and its timing views for the SoC top have
+no check for its internal paths between the two clocks, so the limit is an integration requirement
+that the SoC top checks at the ports. Inside the block, every path between the two clocks carries
+the skew on top of the uncertainty: 50 ps for setup and 28 ps for hold, in both directions and in
+both modes.
+
 ``rst_n`` resets the core and ``aresetn`` the register file. Each passes a two-flop
 ``chest_reset_sync`` of its own clock, and every flop that needs a reset takes it synchronously
 from that output, because the kit's scan flops have no reset pin. The clock must therefore run for
@@ -262,12 +269,14 @@ Power grid
 ----------
 
 Signals and supplies share M1 to M7. M1 and M2 carry the rails, M5 straps of 0.12 um every 2.688 um
-(56 tracks) and M6 straps of 0.576 um every 5.376 um (84 tracks) form the mesh, and M5 joins the
-macros' M4 supply pins. M7 carries a VDD and a VSS strap of 4 um every 40 um, on which the feed points
-land: one array for each rail at a 40 um pitch, VSS offset by 20 um in x, none in the keep-out. A
-pair of closing straps along the keep-out's north edge (M6) and west edge (M5 and M7) joins the ends
-that the keep-out cuts. The M6 straps take 23% of that layer and the M7 straps 20%, which leaves M6
-and M7 room for the routes over the macros. The static drop limit is 3% of the supply on each rail.
+(56 tracks) and M6 straps of 0.624 um every 5.376 um (84 tracks) form the mesh, and M5 joins the
+macros' M4 supply pins. M7 carries a VDD and a VSS column every 40 um, each three straps of 0.624 um
+0.96 um apart, and the feed points land on the middle strap: one array for each rail at a 40 um
+pitch, VSS offset by 20 um in x, none in the keep-out. The kit's rules allow no wider wire than
+0.64 um on M6 and M7. A pair of closing straps along the keep-out's north edge (M6) and west edge
+(M5 and M7) joins the ends that the keep-out cuts. The M6 straps take 23% of that layer and the M7
+straps 9%, which leaves M6 and M7 room for the routes over the macros. The static drop limit is 3%
+of the supply on each rail.
 
 Schedule and interlocks
 -----------------------

@@ -128,7 +128,9 @@ def case_users_two(rng):
 def case_window_wrap(rng):
     first = Ppdu(rng, 3, 4, offset=-12.0, spread=8.0, config=model.Config(start=480, length=64))
     second = Ppdu(rng, 3, 4, offset=-2.0, config=model.Config(start=511, length=17))
-    return dict(ppdus=[first, second])
+    # four users whose channels start just before tone 0, in a window of taps 500 to 511 and 0 to 51
+    third = Ppdu(rng, 4, 4, offset=-6.0, config=model.Config(start=500, length=64))
+    return dict(ppdus=[first, second, third])
 
 
 def case_back_to_back(rng):

@@ -144,6 +144,20 @@ class TransformTest(unittest.TestCase):
                                       model.Status())
         self.assertTrue(np.all(out_re == 0) and np.all(out_im == 0))
 
+    def test_window_taken_modulo_512(self):
+        # taps at 505 and 10: the window from 500 with 64 taps keeps both, one cut at 511 loses tap 10
+        k = np.arange(GRID)
+        response = 600 * np.exp(-2j * np.pi * k * 505 / GRID) + 400 * np.exp(-2j * np.pi * k * 10 / GRID)
+        x_re = np.round(response.real).astype(np.int64)
+        x_im = np.round(response.imag).astype(np.int64)
+        for length, bound in ((64, 8), (12, None)):
+            out_re, out_im = model.smooth(x_re, x_im, model.Config(start=500, length=length), 12, model.Status())
+            error = np.max(np.abs((out_re - x_re) + 1j * (out_im - x_im)))
+            if bound is None:
+                self.assertGreater(error, 300)
+            else:
+                self.assertLess(error, bound)
+
 
 class DespreadTest(unittest.TestCase):
     def capture(self, users, symbols, channel_re, channel_im, order, matrix=None):

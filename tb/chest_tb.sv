@@ -1206,6 +1206,11 @@ module chest_tb;
       fail("reset_core", $sformatf("sticky bits 0x%02h before the reset, expected 0x%02h", value[4:0], DESC_FRAMING));
     while (!(est_tag == 1 && est_word >= 200) && est_tag < 2)
       next_edge();
+    // the reset must also drop the descriptor held for the next PPDU
+    axi_read(STATUS, value);
+    if (value[11] !== 1'b1)
+      fail("stimulus", "reset_core: no descriptor held for PPDU 2 before the reset in the read-out");
+    $display("reset_core: descriptor of PPDU 2 held and %0d of its tones taken at the reset", tones_of_tag[2]);
     if (est_tag != 1 || !est_valid_seen)
       fail("stimulus", "reset_core: the read-out of the second PPDU was not running at the reset");
     words_before = est_word;
@@ -1214,6 +1219,9 @@ module chest_tb;
     est_tag = 2;
     est_word = 0;
     mismatch_main[2] = 0;
+    axi_read(STATUS, value);
+    if (value[11] !== 1'b0)
+      fail("reset_core", "DESC_FULL still set after rst_n; the held descriptor was not dropped");
     beats_before = beats_total;
     release_cycle = cycle;
     $display("reset_core: read-out of PPDU 1 cut after %0d words, PPDU 2 sent again", words_before);

@@ -9,6 +9,14 @@ create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_port
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The SoC brings clk and aclk to their ports with at most 20 ps of skew between
+# coincident rising edges, either way (specification, Clocks, resets and modes).
+# Paths between the two clocks carry that skew on top of the uncertainty.
+foreach {from to} {clk aclk aclk clk} {
+    set_clock_uncertainty -setup 50 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 28 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
