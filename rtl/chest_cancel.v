@@ -121,9 +121,10 @@ module chest_cancel #(
 
     localparam [S-1:0] BIAS = sign_bias(K);
 
-    reg [31:0]    despread_held;
-    reg [6*S-1:0] leak_i;
-    reg [6*S-1:0] leak_q;
+    reg [31:0]     despread_held;
+    wire [6*S-1:0] leak_i;
+    wire [6*S-1:0] leak_q;
+    wire [5:0]     unused_carry_lsb;
 
     always @(posedge data_clk) begin
         despread_held <= despread;
@@ -214,10 +215,22 @@ module chest_cancel #(
                 .carry    (imag_carry)
             );
 
+            // the carry word's lowest bit is always 0, so it is not registered
+            reg [S-1:0] real_sum_held;
+            reg [S-1:1] real_carry_held;
+            reg [S-1:0] imag_sum_held;
+            reg [S-1:1] imag_carry_held;
+
             always @(posedge data_clk) begin
-                leak_i[2 * S * slot +: 2 * S] <= {real_carry, real_sum};
-                leak_q[2 * S * slot +: 2 * S] <= {imag_carry, imag_sum};
+                real_sum_held <= real_sum;
+                real_carry_held <= real_carry[S-1:1];
+                imag_sum_held <= imag_sum;
+                imag_carry_held <= imag_carry[S-1:1];
             end
+
+            assign leak_i[2 * S * slot +: 2 * S] = {real_carry_held, 1'b0, real_sum_held};
+            assign leak_q[2 * S * slot +: 2 * S] = {imag_carry_held, 1'b0, imag_sum_held};
+            assign unused_carry_lsb[2 * slot +: 2] = {real_carry[0], imag_carry[0]};
         end
     endgenerate
 
