@@ -3,6 +3,10 @@ PYTHON_EXE ?= python3
 NUM_CORES ?= 8
 FFT_WIDTH ?= 11
 
+# committed files whose content a build has seen get that build's dates back,
+# so a new checkout rebuilds only the stages whose inputs changed
+KEEP_DATES := $(shell $(PYTHON_EXE) scripts/keep_dates.py)
+
 PLATFORM_DIR := build/platform/asap7_m7
 FLOW_DIR ?= build/flow
 LOG_DIR := $(FLOW_DIR)/logs
@@ -15,11 +19,12 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/1_synth.v \
-	SDC_FILE=flow/constraints/chest_func.sdc REPORTS=$(REPORT_DIR)
+	SDC_FILE=flow/constraints/chest_func.sdc SHIFT_SDC_FILE=flow/constraints/chest_shift.sdc REPORTS=$(REPORT_DIR)
 STAGE_SCRIPTS := flow/scripts/libraries.tcl $(PLATFORM_DIR)/derived
 
 .PHONY: ci platform synth floorplan scan pdn place timing image check-floorplan \
-	check-floorplan-cases check-gds check-gds-cases clean-flow scan-stitch cts grt grt-image drt
+	check-floorplan-cases check-gds check-gds-cases clean-flow scan-stitch cts grt grt-image drt \
+	fill eco final gds final-shift views final-image signoff
 
 # platform cut at M7
 platform: $(PLATFORM_DIR)/derived
@@ -65,6 +70,71 @@ $(eval $(call stage,4_1_scan_stitch,$(FLOW_DIR)/3_place.odb,scan_stitch))
 $(eval $(call stage,4_2_cts,$(FLOW_DIR)/4_1_scan_stitch.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS),cts))
 $(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/routing_layers.tcl,grt))
 $(eval $(call stage,5_2_drt,$(FLOW_DIR)/5_1_grt.odb,drt))
+
+$(eval $(call stage,5_3_fill,$(FLOW_DIR)/5_2_drt.odb,fill))
+# the ECO on the routed database: repair against extracted wires in func,
+# hold repair in shift, then routing again
+$(eval $(call stage,6_1_eco,$(FLOW_DIR)/5_3_fill.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl,eco))
+$(eval $(call stage,6_2_eco_shift,$(FLOW_DIR)/6_1_eco.odb flow/constraints/chest_shift.sdc $(CORNER_SCRIPTS),eco_shift))
+$(eval $(call stage,6_3_eco_route,$(FLOW_DIR)/6_2_eco_shift.odb flow/scripts/routing_layers.tcl,eco_route))
+$(eval $(call stage,6_final,$(FLOW_DIR)/6_3_eco_route.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl,final))
+
+fill: $(FLOW_DIR)/5_3_fill.odb
+eco: $(FLOW_DIR)/6_3_eco_route.odb
+final: $(FLOW_DIR)/6_final.odb
+
+# GDS through the derived layer map; the macros have no GDS in the kit
+CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/scripts/gds.py
+	$(PYTHON_EXE) flow/scripts/gds.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final_part.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(LEFS) --cells $(CELL_GDS) > $(LOG_DIR)/6_final_gds.log 2>&1 || (tail -30 $(LOG_DIR)/6_final_gds.log; false)
+	mv $(FLOW_DIR)/6_final_part.gds $@
+	@tail -1 $(LOG_DIR)/6_final_gds.log
+
+# shift-mode timing of the final design, from its extracted parasitics
+final-shift: $(FLOW_DIR)/6_final.odb
+	$(STAGE_ENV) MODE=shift SDC_FILE=flow/constraints/chest_shift.sdc $(OPENROAD) flow/scripts/final_mode.tcl \
+		> $(LOG_DIR)/6_final_shift.log 2>&1 || (tail -30 $(LOG_DIR)/6_final_shift.log; false)
+
+# hand-off views for the SoC top: GDS, LEF abstract, Liberty for each corner
+# (each written in a session with that corner alone), netlist, SPEF and SDC
+VIEW_DIR := $(FLOW_DIR)/views
+VIEWS := $(addprefix $(VIEW_DIR)/,chest.gds chest.lef chest_ss.lib chest_ff.lib chest.v chest.spef chest.sdc)
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/chest.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/chest.v $(VIEW_DIR)/chest.spef &: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/chest.v
+	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/chest.spef
+
+$(VIEW_DIR)/chest_%.lib: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/constraints/chest_func.sdc
+	@mkdir -p $(VIEW_DIR)
+	$(STAGE_ENV) VIEW=timing CORNER=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/scripts/views.tcl \
+		> $(LOG_DIR)/views_$*.log 2>&1 || (tail -30 $(LOG_DIR)/views_$*.log; false)
+
+$(VIEW_DIR)/chest.lef $(VIEW_DIR)/chest.sdc &: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/constraints/chest_func.sdc
+	@mkdir -p $(VIEW_DIR)
+	$(STAGE_ENV) VIEW=abstract CORNER=ss VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/scripts/views.tcl \
+		> $(LOG_DIR)/views_abstract.log 2>&1 || (tail -30 $(LOG_DIR)/views_abstract.log; false)
+
+# picture of the routed design
+final-image: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_DIR)/6_final.def $(REPORT_DIR)/6_final.png --width 800 --layers "20/0 30/0 40/0 50/0 60/0 70/0" \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) > $(LOG_DIR)/6_final_image.log 2>&1
+
+# the whole sign-off of the level and the project's own checks, from the
+# checkout to GDS; runs outside CI
+signoff: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift
+	bash scripts/signoff.sh
 
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
 cts: $(FLOW_DIR)/4_2_cts.odb

@@ -37,7 +37,7 @@ cases_match() {
 
 step model python3 -m unittest discover -v model
 step cases cases_match
-step function signoff run signoff/chest.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make platform synth floorplan scan pdn place scan-stitch
 step timing make timing
 step early signoff run signoff/chest.toml --early build/flow/4_1_scan_stitch.odb --out build/signoff/ci-early

@@ -18,7 +18,8 @@ foreach net $clashes {
 }
 if {[llength $clashes]} { lappend failures "net and instance names clash" }
 
-write_verilog $out/chest.v
+# fillers, decaps and taps have no function
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out/chest.v
 
 # backward from each scan_out to its scan_in
 # Every stage has one driver, so the walk needs no choice. A cell other than a

@@ -68,3 +68,19 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds", "$FLOW_HOM
 [power]
 sources.VDD = [["M7", 20.0, 20.0], ["M7", 20.0, 60.0], ["M7", 20.0, 100.0], ["M7", 20.0, 140.0], ["M7", 60.0, 20.0], ["M7", 60.0, 60.0], ["M7", 60.0, 100.0], ["M7", 60.0, 140.0], ["M7", 100.0, 20.0], ["M7", 100.0, 60.0], ["M7", 100.0, 100.0], ["M7", 100.0, 140.0], ["M7", 140.0, 20.0], ["M7", 140.0, 60.0], ["M7", 140.0, 100.0], ["M7", 140.0, 140.0], ["M7", 180.0, 20.0], ["M7", 180.0, 60.0], ["M7", 180.0, 100.0], ["M7", 180.0, 140.0], ["M7", 220.0, 60.0], ["M7", 220.0, 100.0], ["M7", 220.0, 140.0]]
 sources.VSS = [["M7", 40.0, 20.0], ["M7", 40.0, 60.0], ["M7", 40.0, 100.0], ["M7", 40.0, 140.0], ["M7", 80.0, 20.0], ["M7", 80.0, 60.0], ["M7", 80.0, 100.0], ["M7", 80.0, 140.0], ["M7", 120.0, 20.0], ["M7", 120.0, 60.0], ["M7", 120.0, 100.0], ["M7", 120.0, 140.0], ["M7", 160.0, 20.0], ["M7", 160.0, 60.0], ["M7", 160.0, 100.0], ["M7", 160.0, 140.0], ["M7", 200.0, 60.0], ["M7", 200.0, 100.0], ["M7", 200.0, 140.0]]
+
+# structure: what the netlist holds by design
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from one clock to the other, inserted by flow/scripts/scan_stitch.tcl"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the interface manual gives OKAY (0) for every write and read response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "the interface manual ignores the two low address bits and the protection inputs, and no register has a writable field in write-data bits 9 to 15 or 23 to 31, so byte strobe 3 selects nothing"

@@ -26,7 +26,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without the driving cell, which would
+# otherwise count into every arc of the model (flow/scripts/views.tcl sets
+# timing_view); sign-off and the flow read it.
+if {!([info exists ::timing_view] && $::timing_view)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

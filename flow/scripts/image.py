@@ -30,7 +30,8 @@ layout = view.active_cellview().layout()
 top = layout.top_cells()[0]
 die = top.dbbox()
 
-colors = {"235/0": 0x303030, "60/0": 0x4f81bd, "70/0": 0xc0504d, "50/0": 0x9bbb59}
+colors = {"235/0": 0x303030, "20/0": 0xb0b0b0, "30/0": 0xd9b38c, "40/0": 0xe6a040, "50/0": 0x9bbb59,
+          "60/0": 0x4f81bd, "70/0": 0xc0504d}
 view.clear_layers()
 for spec in args.layers.split():
     number, datatype = (int(value) for value in spec.split("/"))

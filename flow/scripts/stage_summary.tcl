@@ -42,7 +42,8 @@ proc stage_summary {stage parasitics} {
 
     set report $::env(REPORTS)/${stage}.summary
     set channel [open $report w]
-    puts $channel "$stage: mode func, $parasitics"
+    set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+    puts $channel "$stage: mode $mode, $parasitics"
     lassign [slack_of slow max] worst total failing
     puts $channel [format "  setup slow  WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" $worst $total $failing]
     foreach corner {slow fast} {
