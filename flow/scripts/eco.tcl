@@ -47,7 +47,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-repair_timing -hold -hold_margin 5 -verbose
+# with a margin of 5 ps, run 7 kept +0.9 ps (SS) and +1.5 ps (FF) by OpenRCX
+# after routing again, and +0.2 ps at FF at sign-off, so 8 ps are kept
+repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 foreach inst $locked {
     if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }

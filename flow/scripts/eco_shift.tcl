@@ -3,15 +3,17 @@ source [file join [file dirname [info script]] stage_summary.tcl]
 read_db $env(RESULTS)/6_1_eco.odb
 set ::clock_tree_built 1
 
-# Hold in shift mode at the reset ports. The func constraints exempt the reset
-# ports from hold, since they are asynchronous there; in shift mode the
-# synchronizers are bypassed and the ports are timed like any input, and at
+# Hold in shift mode at the reset and scan inputs. The func constraints exempt
+# the reset ports from hold, since they are asynchronous there; in shift mode
+# the synchronizers are bypassed and the ports are timed like any input, and at
 # the first sign-off rst_n and aresetn missed hold at their first synchronizer
-# stages by up to 55 ps. The other shift paths were repaired with scan_en free.
-# A general hold repair in this mode also delayed func ports whose setup it
+# stages by up to 55 ps. At the second, scan_in[1] missed by 4.4 ps at its
+# chain's first flop after the wires were routed again, where OpenRCX had
+# shown +0.9 ps. The other shift paths were repaired with scan_en free. A
+# general hold repair in this mode also delayed func ports whose setup it
 # cannot see (est_ready, 128 endpoints 44 ps short in func), so only paths
-# from the reset ports get delay here: BUFx2 cells ahead of the failing pin,
-# one at a time, until both corners keep the margin.
+# from these ports, which carry nothing in func, get delay here: BUFx2 cells
+# ahead of the failing pin, one at a time, until both corners keep the margin.
 set ::env(MODE) shift
 read_sdc $env(SHIFT_SDC_FILE)
 
@@ -41,7 +43,9 @@ proc reset_hold_slack {port pin} {
     return $worst
 }
 
-foreach port {rst_n aresetn} {
+set ports {rst_n aresetn}
+foreach port [get_ports scan_in*] { lappend ports [get_name $port] }
+foreach port $ports {
     set pins {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scenes $corner \
@@ -57,7 +61,7 @@ foreach port {rst_n aresetn} {
         set count 0
         while {[set slack [reset_hold_slack $port $pin]] ne "" && $slack < $margin && $count < 12} {
             set net [$iterm getNet]
-            set name "shift_hold_${port}_$added"
+            set name "shift_hold_[regsub -all {[][]} $port _]_$added"
             set cell [odb::dbInst_create $block $buffer $name]
             set new_net [odb::dbNet_create $block "${name}_net"]
             $iterm disconnect

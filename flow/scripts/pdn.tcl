@@ -26,13 +26,15 @@ set_voltage_domain -power VDD -ground VSS
 # strap pitches are whole track counts: 56 M5 tracks make 2.688 um and 84 M6
 # tracks 5.376 um. Offsets are to the first strap's centre. The M5 and M6
 # patterns are shifted so that a gap of each lies along the keep-out's west and
-# north edges, where the closing straps go. The widths trade static drop
-# against the routing that M6 and M7 carry over the macros, and the kit's
-# rules allow at most 0.64 um on M6 and M7. Between two M7 columns of a rail,
-# 40 um apart, the current spreads along M6, which therefore sets most of the
-# drop. Run 6, with 0.864 um on M6 and 4 um on M7, gave 1.85% at sign-off but
-# broke that width rule, so M6 now takes 0.624 um (23% of the layer) and each
-# M7 column is three straps of 0.624 um.
+# north edges. The widths trade static drop against the routing that M6 and M7
+# carry over the macros, and the kit's rules allow at most 0.64 um on M6 and
+# M7. Between two M7 columns of a rail, 40 um apart, the current spreads along
+# M6, and along M7 between feed points 40 um apart. Run 6 (M6 0.864 um, M7
+# 4 um) gave 1.85% at sign-off but broke the width rule; run 7 (M6 0.624 um
+# every 5.376 um, M7 columns of three 0.624 um straps) kept the rule and gave
+# 3.5%. So M6 now has two pairs of 0.624 um in every 5.376 um (46% of the
+# layer, which carries 14% of the signal demand) and each M7 column seven
+# straps of 0.624 um (22% of M7, which signals hardly use).
 set m5_width 0.12
 set m5_pitch 2.688
 set m6_width 0.624
@@ -41,10 +43,8 @@ set m5_pair [expr {$m5_width / 2 + 0.072 + $m5_width}]
 set m6_pair [expr {$m6_width / 2 + 0.096 + $m6_width}]
 set closing_gap 0.3
 set m5_closing_width 0.504
-set m6_closing_width 0.544
 set m7_closing_width 0.624
 set m5_closing_x [expr {$keepout_left - $closing_gap - 2 * $m5_closing_width - 0.096}]
-set m6_closing_y [expr {$keepout_top + $closing_gap}]
 set m5_offset [expr {fmod($m5_closing_x - $closing_gap - $m5_pair - $core_x, $m5_pitch)}]
 set m6_offset [expr {fmod($keepout_top - $closing_gap - $m6_pair - $core_y, $m6_pitch)}]
 
@@ -52,25 +52,27 @@ define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+foreach shift {0.0 0.5} {
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch \
+        -offset [expr {fmod($m6_offset + $shift * $m6_pitch, $m6_pitch)}]
+}
 
 # M7 columns repeat every 40 um, VDD on the feed-point columns and VSS 20 um
-# to the east. Each column is three straps 0.96 um apart, the middle one on
+# to the east. Each column is seven straps 0.96 um apart, the middle one on
 # the feed points, so every feed point lands on a strap of its rail.
 set feed_pitch 40.0
 set feed_x 20.0
 set m7_width 0.624
-foreach shift {-0.96 0.0 0.96} {
+foreach shift {-2.88 -1.92 -0.96 0.0 0.96 1.92 2.88} {
     add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$feed_pitch / 2 - $m7_width}] \
         -pitch $feed_pitch -offset [expr {$feed_x + $shift - $core_x}] -starts_with POWER
 }
 
 # closing straps
-# the keep-out cuts every strap that crosses it. A VDD and VSS pair on M6 along
-# its north edge and on M5 and M7 along its west edge join those ends again.
-add_pdn_stripe -grid core -layer M6 -width $m6_closing_width -spacing 0.096 -pitch $m6_pitch \
-    -number_of_straps 1 -starts_with POWER \
-    -offset [expr {$m6_closing_y + $m6_closing_width / 2 - $core_y}]
+# the keep-out cuts every strap that crosses it. Along its north edge the
+# second M6 pattern lays a full pair 1 um above the edge, which joins the cut
+# M5 straps; along its west edge a VDD and VSS pair on M5 and on M7 joins the
+# cut M6 straps.
 add_pdn_stripe -grid core -layer M5 -width $m5_closing_width -spacing 0.096 -pitch $m5_pitch \
     -number_of_straps 1 -starts_with POWER \
     -offset [expr {$m5_closing_x + $m5_closing_width / 2 - $core_x}]
