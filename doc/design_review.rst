@@ -84,7 +84,9 @@ or run that covers the finding and says whether it has run.
        either reset, including resets in mid-traffic; passes, and a planted fault is reported. It does not
        cover the gate enables themselves: removing the reset term from any of the six clock-gate enables
        leaves every control output known, because those gates clock only data registers that are written
-       before use. Gate-level runs of sign-off from random starts are still to run.
+       before use. Sign-off's gate-level runs of every bench run on the synthesized and the final
+       netlist from three random starts and from all ones pass (runs 7 and 8), which is the only cover
+       for the gate enables' reset terms.
    * - R9
      - Software changes both scaling schedules in two writes, and a PPDU that starts between them uses a new
        inverse and an old forward schedule.
@@ -138,8 +140,10 @@ was then checked against the design as it stood.
        20 ps of skew between the two clock ports, either way, for the SoC top to check. The constraints of
        both modes add it to the uncertainty of every path between the clocks: 50 ps for setup and 28 ps
        for hold.
-     - The func and shift constraints, which the flow's repairs and sign-off read. Run 6 is the first run
-       with them (figures in its run record).
+     - The func and shift constraints, which the flow's repairs and sign-off read, from run 6 on. In run 7,
+       timed by OpenRCX after the ECO with the 28 ps in, the worst hold between the clocks is +0.9 ps (SS)
+       and +2.1 ps (FF), from ``clk`` status registers to the ``aclk`` read data register, and the worst
+       setup +268.6 ps; the whole sign-off of run 7 times the same constraints.
    * - S3
      - PPDU A has four users and PPDU B two. Lanes 2 and 3 of the bank still hold A's estimates when B's
        rounds read it, so nonzero coefficients of absent users in B's descriptor would mix A's channels

@@ -269,14 +269,16 @@ Power grid
 ----------
 
 Signals and supplies share M1 to M7. M1 and M2 carry the rails, M5 straps of 0.12 um every 2.688 um
-(56 tracks) and M6 straps of 0.624 um every 5.376 um (84 tracks) form the mesh, and M5 joins the
-macros' M4 supply pins. M7 carries a VDD and a VSS column every 40 um, each three straps of 0.624 um
-0.96 um apart, and the feed points land on the middle strap: one array for each rail at a 40 um
-pitch, VSS offset by 20 um in x, none in the keep-out. The kit's rules allow no wider wire than
-0.64 um on M6 and M7. A pair of closing straps along the keep-out's north edge (M6) and west edge
-(M5 and M7) joins the ends that the keep-out cuts. The M6 straps take 23% of that layer and the M7
-straps 9%, which leaves M6 and M7 room for the routes over the macros. The static drop limit is 3%
-of the supply on each rail.
+(56 tracks) and M6 straps of 0.624 um, two VDD and VSS pairs in every 5.376 um (84 tracks), form the
+mesh, and M5 joins the macros' M4 supply pins. M7 carries a VDD and a VSS column every 40 um, each
+seven straps of 0.624 um 0.96 um apart, and the feed points land on the middle strap: one array for
+each rail at a 40 um pitch, VSS offset by 20 um in x, none in the keep-out. The kit's rules allow no
+wider wire than 0.64 um on M6 and M7, so width comes from more straps. Along the keep-out's north
+edge an M6 pair 1 um above it, and along its west edge a pair of closing straps on M5 and M7, join
+the ends that the keep-out cuts. The M6 straps take 46% of that layer, which carries about 14% of
+the signal demand, and the M7 straps 22%, a layer that signals hardly use. The static drop limit is
+3% of the supply on each rail; with one M6 pair in every 5.376 um and three straps in each M7
+column, the drop was 3.5% (run 7).
 
 Schedule and interlocks
 -----------------------

@@ -5,8 +5,9 @@ Every run that decided something, newest last. Timing is func mode at the slow c
 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty. Runs 1 to 3 stop at
 placement and use placement parasitics with ideal clocks. Run 4 was extracted once by OpenRCX after
 detailed routing. Run 5 was routed in detail, but its timing, marked (g), is still that of global
-route. Hold is the worst of SS and FF where both ran. Area is the synthesized standard-cell area
-without macros.
+route. Runs 6 and later went to GDS and through the whole sign-off, whose own extraction gives their
+figures (stage "sign-off"). Hold is the worst of SS and FF where both ran. Area is the synthesized
+standard-cell area without macros, or the placed one where marked (p).
 
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overflow DRC     cells  area (um2)
@@ -16,6 +17,9 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 3   dbe26b8, outline 245 x 153 um   placement +38.3    0        +17.4     not run  not run 62,679 7,660
 4   back-end scripts, 244.9 x 153.1 routed    +11.6    0        -0.9 (FF) 0        0       67,438 not recorded
 5   19d265b, outline 245.4 x 153.4  routed    +0.3 (g) 0        +2.1 (FF) 0        0       67,480 not recorded
+6   d9f7255, port skew, M6 0.864 um sign-off  +8.5     0        +2.8 (FF) 0        M6, M7  67,682 8,739 (p)
+7   a689fab, grid within width rule sign-off  +32.9    0        -4.4 (SS) 0        0       68,109 8,771 (p)
+8   414e8c2, grid for 3% drop       sign-off  +1.4     0        -3.9 (FF) 0        0       69,202 8,850 (p)
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 Records
@@ -28,3 +32,9 @@ Records
 - ``03_outline.rst``: the outline set from 53% utilization.
 - ``04_back_end.rst``: clock trees, the macros' clock pins, global and detailed routing, and the
   outline height fitted to the M4 track grid.
+- ``06_first_signoff.rst``: extraction, the first ECO and the first whole sign-off, which found the
+  grid's straps wider than the kit allows.
+- ``07_width_rule.rst``: the grid within the width rule, a static drop of 3.5%, and ``make
+  signoff`` end to end.
+- ``08_drop_within_limit.rst``: the drop at 2.3% with denser M6 and M7 straps, and the one hold
+  miss that is left.

@@ -7,69 +7,93 @@ transform engine with leakage cancellation between the rounds, and streams the r
 detector. It is one flat level, `chest`, on ASAP7 with the metal stack cut at M7, clocked at
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![placed design](doc/images/placed.png)
+![routed design](doc/images/routed.png)
 
-Run 5 after global placement, drawn by `flow/scripts/image.py`: the six 256x128 macros along the
-north edge, the tap and delay-line macros in the south band, the standard cells, and the keep-out
-hatched at the south-east corner.
+Run 8 after routing, drawn by `make final-image` (`flow/scripts/image.py` on the final DEF): M2 to
+M7 with the power grid's M6 pairs (blue) and seven-strap M7 columns (red), the ten macros as the
+lighter blocks, and the keep-out hatched at the south-east corner.
 
 ## Status
 
-Not signed off. The block is placed, stitched, clocked and routed on its final outline with no
-overflow and no detailed-routing violation (run 5); its timing after detailed routing is not yet
-extracted. The same flow on the previous outline (run 4) was extracted once.
-Extraction as a stage, the ECO stage, GDS, the hand-off views and the whole sign-off run are still
-to come. Figures come from the runs named in `runs/runs.rst`, made from the scripts of commit
-19d265b; the testbench figures are from the same commit.
+Not signed off: `signoff run signoff/chest.toml`, run whole on the GDS of run 8 (scripts of commit
+414e8c2), passes 27 checks and fails one: hold at the fast corner misses by up to 3.9 ps on seven
+data inputs of one despread macro, in both modes (13.5 ps in all). The item now stands in
+`signoff/pending`; the slack check, run again with that list, reports it as open, and the whole
+run has not been repeated with it. Every figure below comes from that run, `RECORD=1 make
+signoff` on commit 414e8c2, unless the source column names another; `runs/signoff.csv` holds its
+main figures.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup WNS +0.3 ps, TNS 0 with global-route parasitics; +11.6 ps after detailed routing on the previous outline (one-off extraction) | runs 5 and 4 |
-| hold at SS and FF | met | +8.2 ps (SS) and +2.1 ps (FF) at global route; -0.9 ps at FF on three tap-memory inputs after routing | runs 5 and 4 |
+| clock | 1.0 GHz at SS | setup +1.4 ps at SS, +122 ps at TT, +179 ps at FF (func) | run 8, sign-off |
+| hold at SS, TT and FF | met | +2.6 ps (SS), +5.8 ps (TT), -3.9 ps (FF) on seven despread macro inputs, open | run 8, sign-off |
+| shift mode | met | setup +4.79 ns, hold as in func (the same seven inputs at FF) | run 8, sign-off |
 | latency, last tone to `est_last` | at most 15,000 cycles | 14,415 (four users, four symbols) | testbench run workload |
-| cells | about 47,000 (estimate) | 62,679 at synthesis at `FFT_WIDTH` 11, the nearest width; 67,480 with tree and hold buffers | runs 2 and 5 |
-| utilization over the core less the keep-out | 53% | 52.9% after the floorplan, 54.3% after placement, 56.0% after the tree and repair | run 5 |
-| outline | 1.6:1 | 245.376 x 153.36 um, 37,631 um2 | run 5 |
-| SLVT share of cells | at most 28% | 9.0% of the placed cells (`make check-vt-share`) | run 5 |
-| static IR drop per rail | at most 3% | not measured by sign-off yet | |
-| no shapes on V7, M8, V8, M9 | none | no GDS yet; the check is shown on test layouts | |
-| scan | eight chains, balanced | 802, 802 and six of 801 flops, shifted through in simulation (`make check-scan-shift`) | run 5 |
-| setup and hold in shift mode | met | setup +5,553 ps, hold +17.4 ps at SS at placement | run 3 |
+| cells | about 47,000 (estimate) | 62,673 at synthesis at `FFT_WIDTH` 11, the nearest width; 69,202 placed with tree, repair and ECO | run 8, sign-off |
+| outline | 1.6:1 from 53% utilization | 245.376 x 153.36 um, 37,631 um2; 52.9% after the floorplan, 54.3% after placement (`make check-floorplan`) | runs 3 and 8 |
+| static IR drop per rail | at most 3% | 2.26% VDD (15.8 mV), 2.14% VSS, fed at the M7 array of 40 um | run 8, sign-off |
+| power | | 70.0 mW on the workload at TT, 48.5 mW of it the macros' stated power | run 8, sign-off |
+| no shapes on V7, M8, V8, M9 | none | none, and none in the keep-out (`make check-gds`) | run 8 |
+| DRC, LVS, routing | clean | DRC clean beyond the classes that stock blocks break (80 of 400 windows); LVS by tracing the GDS to the cells' pins, since the kit has no LVS deck; 0 router violations | run 8, sign-off |
+| SLVT share of cells | at most 28% | 7.9% of 68,842 cells of the final design (`scripts/check_vt_share.tcl`) | run 8 |
+| scan | eight chains, balanced | 802, 802 and six of 801 flops, shifted through in simulation of the final netlist | run 8 |
+| function | bench, coverage, mutants | 12 runs pass on RTL and on both netlists from random starts; lines 100%, branches 99.8%; 28 of 30 mutants and 20 of 20 in control logic caught | run 8, sign-off |
 
-Closed: the specification and interface manual, the reference model and its cases, the RTL of every
-unit at full size, the testbench with twelve runs, the seven-layer platform, constraints for both
-modes, the flow through global placement and the floorplan targets (first milestone).
-`signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants` passes (28 of 30 mutants
-caught, 20 of 20 in control logic; the two survivors are explained in the specification).
+Closed: the specification, interface manual with integration notes, the reference model and its
+cases, the RTL of every unit at full size, the testbench with twelve runs, the seven-layer
+platform, constraints for both modes, and every back-end stage as a script that saves a database:
+floorplan, scan-flop swap, power grid, placement, scan stitching, clock trees, repair at SS and FF,
+global and detailed routing, fill, the ECO (func repair on extracted wires, shift hold at the reset
+and scan inputs, routing again), OpenRCX extraction, GDS through the derived layer map and the
+hand-off views. `make signoff` builds the level from the checkout to GDS and views, runs the whole
+sign-off and the project's own checks. Coverage is part of CI.
 
-Open: extraction, the ECO stage, fill and GDS, the hand-off views (LEF, Liberty per corner, netlist,
-SPEF, SDC), `make signoff` and the whole sign-off run, the static IR drop at the real feed points,
-shift-mode timing after the tree, and RTL freeze. Two constant registers in `chest_cancel` and the
-clock-gate enables' reset terms, which the four-state check does not reach, are to be looked at before
-freeze. The locked limits give 94,000 as the planned cell count, twice the requirements' 47,000; the
-item stands in `signoff/pending`.
+RTL freeze: the RTL of commit d9f7255 is frozen, with the outline of 245.376 x 153.36 um
+(1.6:1, die area 37,631 um2), where the synthesized cells, taps and macros fill 52.9% of the core
+less the keep-out. Later RTL changes need a reason from a report, a review or a failing test.
+
+Open:
+
+- Hold at FF on seven inputs of `u_capture.u_despread_lo` (-3.9 ps at worst). The ECO routes the
+  whole design again after its repair, which moves hold by several picoseconds (runs 6 to 8); a last
+  local repair that routes only the changed nets is still to be written.
+- Setup at SS keeps +1.4 ps at sign-off and -10.6 ps by the flow's own OpenRCX: the path from the
+  cancellation coefficients through the Booth selects is launched up to 116 ps later than it is
+  captured inside the cancellation unit's gated clock, and the tree's balance there is to be improved.
+  Clock slew at TT is 59.3 ps against 60.
+- Eighteen registers of the cancellation's carry-save sums hold constant top bits, which synthesis
+  ties; removing them needs the sums restructured, after RTL freeze only with a reason.
+- The clock-gate enables' reset terms are not reached by the four-state check; gate-level runs of
+  sign-off from random starts pass, which is the only cover for them.
+- The locked limits give 94,000 as the planned cell count, twice the requirements' 47,000; the item
+  stands in `signoff/pending`. The outline is for the locked limits to take up at RTL freeze.
 
 ## Using the repository
 
 Tools: OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its slang reader, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command, which is the project's
-sign-off and is required.
+Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, and the `signoff` command, which
+is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed off.
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the integration test: model tests, case check, function sign-off with mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault |
-| `make place` | platform, synthesis, floorplan, scan-flop swap, power grid and global placement under `build/flow` |
-| `make drt` | the stages after placement: scan stitching, clock trees with repair at SS and FF, global and detailed routing |
-| `make timing` | placed timing in both modes |
+| `bash .ci/run` | the integration test: model tests, case check, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault |
+| `make signoff` | the level from the checkout to GDS (about an hour on 8 threads), the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; `RECORD=1` renews `runs/signoff.csv` |
+| `make gds` | synthesis to the routed, filled, repaired and extracted GDS under `build/flow` |
+| `make views` | GDS, abstract LEF, Liberty at SS and at FF (each written with its corner alone), netlist, SPEF and SDC under `build/flow/views` |
+| `make timing`, `make final-shift` | placed timing in both modes; shift-mode timing of the final design |
 | `python3 model/generate_cases.py` | the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants` | function sign-off |
 
-`build/` holds every result and is never committed.
+`NUM_CORES` (default 8) sets the threads of every stage; results repeat at a fixed thread count.
+`build/` holds every result and is never committed. Make rebuilds by file dates, and
+`scripts/keep_dates.py` gives each committed file whose content a build has already seen that
+build's date, so a new checkout rebuilds only the stages whose inputs changed.
 
 ## Documents
 
-- `doc/specification.rst`: processing, memories, number formats, the transform, the schedule and
-  the cycle budget.
-- `doc/interface.rst`: ports, registers, collisions and resets.
-- `doc/design_review.rst`: findings of the plan's review and what covers each.
-- `runs/runs.rst`: the table of runs and a record of each run that decided something.
+- `doc/specification.rst`: processing, memories, number formats, the transform, clocks and resets,
+  floorplan, power grid, the schedule and the cycle budget.
+- `doc/interface.rst`: ports, registers, collisions, resets and integration notes for the SoC top.
+- `doc/design_review.rst`: findings of the plan's reviews and what covers each.
+- `runs/runs.rst`: the table of runs and a record of each run that decided something;
+  `runs/signoff.csv` holds the figures of the latest whole sign-off.
