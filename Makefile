@@ -73,14 +73,20 @@ $(eval $(call stage,5_2_drt,$(FLOW_DIR)/5_1_grt.odb,drt))
 
 $(eval $(call stage,5_3_fill,$(FLOW_DIR)/5_2_drt.odb,fill))
 # the ECO on the routed database: repair against extracted wires in func,
-# hold repair in shift, then routing again
+# hold repair in shift, routing again, then a last local repair
 $(eval $(call stage,6_1_eco,$(FLOW_DIR)/5_3_fill.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl,eco))
 $(eval $(call stage,6_2_eco_shift,$(FLOW_DIR)/6_1_eco.odb flow/constraints/chest_shift.sdc $(CORNER_SCRIPTS),eco_shift))
 $(eval $(call stage,6_3_eco_route,$(FLOW_DIR)/6_2_eco_shift.odb flow/scripts/routing_layers.tcl,eco_route))
-$(eval $(call stage,6_final,$(FLOW_DIR)/6_3_eco_route.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl,final))
+$(FLOW_DIR)/6_4_eco_fix.odb: $(FLOW_DIR)/6_3_eco_route.odb flow/scripts/eco_fix.sh flow/scripts/eco_fix.tcl \
+		flow/scripts/eco_fix_route.tcl flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl \
+		flow/scripts/routing_layers.tcl $(STAGE_SCRIPTS)
+	$(STAGE_ENV) LOG_DIR=$(LOG_DIR) OPENROAD="$(OPENROAD)" bash flow/scripts/eco_fix.sh > $(LOG_DIR)/6_4_eco_fix.log 2>&1 \
+		|| (tail -30 $(LOG_DIR)/6_4_eco_fix.log; false)
+	@cat $(LOG_DIR)/6_4_eco_fix.log
+$(eval $(call stage,6_final,$(FLOW_DIR)/6_4_eco_fix.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl,final))
 
 fill: $(FLOW_DIR)/5_3_fill.odb
-eco: $(FLOW_DIR)/6_3_eco_route.odb
+eco: $(FLOW_DIR)/6_4_eco_fix.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # GDS through the derived layer map; the macros have no GDS in the kit

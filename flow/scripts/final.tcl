@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_summary.tcl]
 source [file join [file dirname [info script]] extract.tcl]
-read_db $env(RESULTS)/6_3_eco_route.odb
+read_db $env(RESULTS)/6_4_eco_fix.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 
