@@ -20,6 +20,7 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 6   d9f7255, port skew, M6 0.864 um sign-off  +8.5     0        +2.8 (FF) 0        M6, M7  67,682 8,739 (p)
 7   a689fab, grid within width rule sign-off  +32.9    0        -4.4 (SS) 0        0       68,109 8,771 (p)
 8   414e8c2, grid for 3% drop       sign-off  +1.4     0        -3.9 (FF) 0        0       69,202 8,850 (p)
+9   3ff1afa, local macro-input ECO  sign-off  +1.4     0        +1.5 (SS) 0        0       69,228 8,852 (p)
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 Records
@@ -37,4 +38,6 @@ Records
 - ``07_width_rule.rst``: the grid within the width rule, a static drop of 3.5%, and ``make
   signoff`` end to end.
 - ``08_drop_within_limit.rst``: the drop at 2.3% with denser M6 and M7 straps, and the one hold
-  miss that is left.
+  miss that was left.
+- ``09_local_repair.rst``: the last ECO stage, which repairs hold at the macros' inputs and routes
+  only the changed nets, and the whole sign-off that passes.

@@ -9,42 +9,44 @@ detector. It is one flat level, `chest`, on ASAP7 with the metal stack cut at M7
 
 ![routed design](doc/images/routed.png)
 
-Run 8 after routing, drawn by `make final-image` (`flow/scripts/image.py` on the final DEF): M2 to
+Run 9 after routing, drawn by `make final-image` (`flow/scripts/image.py` on the final DEF): M2 to
 M7 with the power grid's M6 pairs (blue) and seven-strap M7 columns (red), the ten macros as the
 lighter blocks, and the keep-out hatched at the south-east corner.
 
 ## Status
 
-Not signed off: `signoff run signoff/chest.toml`, run whole on the GDS of run 8 (scripts of commit
-414e8c2), passes 27 checks and fails one: hold at the fast corner misses by up to 3.9 ps on seven
-data inputs of one despread macro, in both modes (13.5 ps in all). The item now stands in
-`signoff/pending`; the slack check, run again with that list, reports it as open, and the whole
-run has not been repeated with it. Every figure below comes from that run, `RECORD=1 make
-signoff` on commit 414e8c2, unless the source column names another; `runs/signoff.csv` holds its
-main figures.
+Signed off: `signoff run signoff/chest.toml`, run whole on the GDS of run 9 (scripts of commit
+3ff1afa) with the pending list of this commit, ends `SIGNOFF PASS chest: 29 passed` (five checks
+not applicable: nothing frozen, no antenna rules in the kit, no committed views to compare, no
+hardened sub-block, no planted fault listed). The figures below come from `RECORD=1 make signoff`
+on the same database and scripts, whose record is `runs/signoff.csv`; that run failed only because
+two pending rows for a hold miss of run 8 no longer matched anything, and they are removed. The
+only pending row left is the locked limits' cell count (below). Margins are thin; see Open.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup +1.4 ps at SS, +122 ps at TT, +179 ps at FF (func) | run 8, sign-off |
-| hold at SS, TT and FF | met | +2.6 ps (SS), +5.8 ps (TT), -3.9 ps (FF) on seven despread macro inputs, open | run 8, sign-off |
-| shift mode | met | setup +4.79 ns, hold as in func (the same seven inputs at FF) | run 8, sign-off |
+| clock | 1.0 GHz at SS | setup +1.4 ps at SS, +122 ps at TT, +179 ps at FF (func) | run 9, sign-off |
+| hold at SS, TT and FF | met | +1.5 ps (SS), +4.8 ps (TT), +2.0 ps (FF), func and shift alike | run 9, sign-off |
+| shift mode | met | setup +4.80 ns; hold as in func | run 9, sign-off |
 | latency, last tone to `est_last` | at most 15,000 cycles | 14,415 (four users, four symbols) | testbench run workload |
-| cells | about 47,000 (estimate) | 62,673 at synthesis at `FFT_WIDTH` 11, the nearest width; 69,202 placed with tree, repair and ECO | run 8, sign-off |
-| outline | 1.6:1 from 53% utilization | 245.376 x 153.36 um, 37,631 um2; 52.9% after the floorplan, 54.3% after placement (`make check-floorplan`) | runs 3 and 8 |
-| static IR drop per rail | at most 3% | 2.26% VDD (15.8 mV), 2.14% VSS, fed at the M7 array of 40 um | run 8, sign-off |
-| power | | 70.0 mW on the workload at TT, 48.5 mW of it the macros' stated power | run 8, sign-off |
-| no shapes on V7, M8, V8, M9 | none | none, and none in the keep-out (`make check-gds`) | run 8 |
-| DRC, LVS, routing | clean | DRC clean beyond the classes that stock blocks break (80 of 400 windows); LVS by tracing the GDS to the cells' pins, since the kit has no LVS deck; 0 router violations | run 8, sign-off |
-| SLVT share of cells | at most 28% | 7.9% of 68,842 cells of the final design (`scripts/check_vt_share.tcl`) | run 8 |
-| scan | eight chains, balanced | 802, 802 and six of 801 flops, shifted through in simulation of the final netlist | run 8 |
-| function | bench, coverage, mutants | 12 runs pass on RTL and on both netlists from random starts; lines 100%, branches 99.8%; 28 of 30 mutants and 20 of 20 in control logic caught | run 8, sign-off |
+| cells | about 47,000 (estimate) | 62,673 at synthesis at `FFT_WIDTH` 11, the nearest width; 69,228 placed with tree, repair and ECO | run 9, sign-off |
+| outline | 1.6:1 from 53% utilization | 245.376 x 153.36 um, 37,631 um2; 52.9% after the floorplan, 54.3% after placement (`make check-floorplan`) | runs 3 and 9 |
+| static IR drop per rail | at most 3% | 2.26% VDD (15.8 mV), 2.14% VSS, fed at the M7 array of 40 um | run 9, sign-off |
+| power | | 70.0 mW on the workload at TT, 48.5 mW of it the macros' stated power | run 9, sign-off |
+| clock tree | sign-off limits | port-register skew 29 ps against 50; clock slew 59.2 ps at TT against 60 | run 9, sign-off |
+| no shapes on V7, M8, V8, M9 | none | none, and none in the keep-out (`make check-gds`) | run 9 |
+| DRC, LVS, routing | clean | DRC clean beyond the classes that stock blocks break (80 of 400 windows); LVS by tracing the GDS to the cells' pins, since the kit has no LVS deck; 0 router violations | run 9, sign-off |
+| SLVT share of cells | at most 28% | 7.9% of 68,868 cells of the final design (`scripts/check_vt_share.tcl`) | run 9 |
+| scan | eight chains, balanced | 802, 802 and six of 801 flops, shifted through in simulation of the final netlist | run 9 |
+| function | bench, coverage, mutants | 12 runs pass on RTL and on both netlists from random starts; lines 100%, branches 99.8%; 28 of 30 mutants and 20 of 20 in control logic caught | run 9, sign-off |
 
 Closed: the specification, interface manual with integration notes, the reference model and its
 cases, the RTL of every unit at full size, the testbench with twelve runs, the seven-layer
 platform, constraints for both modes, and every back-end stage as a script that saves a database:
 floorplan, scan-flop swap, power grid, placement, scan stitching, clock trees, repair at SS and FF,
 global and detailed routing, fill, the ECO (func repair on extracted wires, shift hold at the reset
-and scan inputs, routing again), OpenRCX extraction, GDS through the derived layer map and the
+and scan inputs, routing again, and a local hold repair at the macros' inputs that routes only the
+changed nets), OpenRCX extraction, GDS through the derived layer map and the
 hand-off views. `make signoff` builds the level from the checkout to GDS and views, runs the whole
 sign-off and the project's own checks. Coverage is part of CI.
 
@@ -54,13 +56,12 @@ less the keep-out. Later RTL changes need a reason from a report, a review or a 
 
 Open:
 
-- Hold at FF on seven inputs of `u_capture.u_despread_lo` (-3.9 ps at worst). The ECO routes the
-  whole design again after its repair, which moves hold by several picoseconds (runs 6 to 8); a last
-  local repair that routes only the changed nets is still to be written.
-- Setup at SS keeps +1.4 ps at sign-off and -10.6 ps by the flow's own OpenRCX: the path from the
-  cancellation coefficients through the Booth selects is launched up to 116 ps later than it is
-  captured inside the cancellation unit's gated clock, and the tree's balance there is to be improved.
-  Clock slew at TT is 59.3 ps against 60.
+- Margins are thin: setup +1.4 ps at SS by sign-off, where the flow's own OpenRCX shows -10.6 ps on
+  two paths from the cancellation coefficients through the Booth selects, launched up to 116 ps
+  later than they are captured inside the cancellation unit's gated clock; hold +1.5 ps; clock slew
+  59.2 ps against 60. The balance of that gated tree is to be improved.
+- The ECO's second stage routes the whole design again after its repair, which moves timing by
+  several picoseconds from run to run; only the last stage routes locally.
 - Eighteen registers of the cancellation's carry-save sums hold constant top bits, which synthesis
   ties; removing them needs the sums restructured, after RTL freeze only with a reason.
 - The clock-gate enables' reset terms are not reached by the four-state check; gate-level runs of
