@@ -78,7 +78,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 | command | result |
 |---|---|
 | `bash .ci/run` | the integration test: model tests, case check, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault |
-| `make signoff` | the level from the checkout to GDS (about an hour on 8 threads), the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | the level from the checkout to GDS (about 75 minutes on 8 threads: runs 7 to 9), the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; `RECORD=1` renews `runs/signoff.csv` |
 | `make gds` | synthesis to the routed, filled, repaired and extracted GDS under `build/flow` |
 | `make views` | GDS, abstract LEF, Liberty at SS and at FF (each written with its corner alone), netlist, SPEF and SDC under `build/flow/views` |
 | `make timing`, `make final-shift` | placed timing in both modes; shift-mode timing of the final design |
