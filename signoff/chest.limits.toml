@@ -77,3 +77,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_max_ready_cycles"
 max = 15000
+
+[[goal]]
+figure = "die_area_um2"
+max = 37631
