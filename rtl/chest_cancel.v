@@ -121,10 +121,18 @@ module chest_cancel #(
 
     localparam [S-1:0] BIAS = sign_bias(K);
 
+    // The bias leaves the top bits of every sum word at 1 and those of every carry word at 0 (proved
+    // for widths 11 to 14), so they are not registered and the base takes back the sum words' share.
+    localparam SUM_TOP = W > 13 ? 3 : 2;
+    localparam CARRY_TOP = W > 13 ? 2 : 1;
+    localparam [S-1:0] SUM_FIXED = {{SUM_TOP{1'b1}}, {(S-SUM_TOP){1'b0}}};
+    localparam [S-1:0] BASE_OFFSET = {{(S-14){1'b0}}, 14'h2000} - SUM_FIXED - SUM_FIXED - SUM_FIXED;
+
     reg [31:0]     despread_held;
     wire [6*S-1:0] leak_i;
     wire [6*S-1:0] leak_q;
     wire [5:0]     unused_carry_lsb;
+    wire [6*(SUM_TOP+CARRY_TOP)-1:0] unused_top;
 
     always @(posedge data_clk) begin
         despread_held <= despread;
@@ -216,27 +224,29 @@ module chest_cancel #(
             );
 
             // the carry word's lowest bit is always 0, so it is not registered
-            reg [S-1:0] real_sum_held;
-            reg [S-1:1] real_carry_held;
-            reg [S-1:0] imag_sum_held;
-            reg [S-1:1] imag_carry_held;
+            reg [S-SUM_TOP-1:0]   real_sum_held;
+            reg [S-CARRY_TOP-1:1] real_carry_held;
+            reg [S-SUM_TOP-1:0]   imag_sum_held;
+            reg [S-CARRY_TOP-1:1] imag_carry_held;
 
             always @(posedge data_clk) begin
-                real_sum_held <= real_sum;
-                real_carry_held <= real_carry[S-1:1];
-                imag_sum_held <= imag_sum;
-                imag_carry_held <= imag_carry[S-1:1];
+                real_sum_held <= real_sum[S-SUM_TOP-1:0];
+                real_carry_held <= real_carry[S-CARRY_TOP-1:1];
+                imag_sum_held <= imag_sum[S-SUM_TOP-1:0];
+                imag_carry_held <= imag_carry[S-CARRY_TOP-1:1];
             end
 
-            assign leak_i[2 * S * slot +: 2 * S] = {real_carry_held, 1'b0, real_sum_held};
-            assign leak_q[2 * S * slot +: 2 * S] = {imag_carry_held, 1'b0, imag_sum_held};
+            assign leak_i[2 * S * slot +: 2 * S] = {{CARRY_TOP{1'b0}}, real_carry_held, 1'b0, {SUM_TOP{1'b0}}, real_sum_held};
+            assign leak_q[2 * S * slot +: 2 * S] = {{CARRY_TOP{1'b0}}, imag_carry_held, 1'b0, {SUM_TOP{1'b0}}, imag_sum_held};
             assign unused_carry_lsb[2 * slot +: 2] = {real_carry[0], imag_carry[0]};
+            assign unused_top[2 * (SUM_TOP + CARRY_TOP) * slot +: 2 * (SUM_TOP + CARRY_TOP)] = {real_sum[S-1:S-SUM_TOP], imag_sum[S-1:S-SUM_TOP],
+                                                                                                real_carry[S-1:S-CARRY_TOP], imag_carry[S-1:S-CARRY_TOP]};
         end
     endgenerate
 
     // exact sum, rounded by 14 bits and saturated to the engine width
-    wire [S-1:0] base_i = {{5{despread_held[31]}}, despread_held[31:16], {(W-2){1'b0}}} + {{(S-14){1'b0}}, 14'h2000};
-    wire [S-1:0] base_q = {{5{despread_held[15]}}, despread_held[15:0], {(W-2){1'b0}}} + {{(S-14){1'b0}}, 14'h2000};
+    wire [S-1:0] base_i = {{5{despread_held[31]}}, despread_held[31:16], {(W-2){1'b0}}} + BASE_OFFSET;
+    wire [S-1:0] base_q = {{5{despread_held[15]}}, despread_held[15:0], {(W-2){1'b0}}} + BASE_OFFSET;
     wire [S-1:0] total_i = base_i - leak_i[0 +: S] - leak_i[S +: S] - leak_i[2 * S +: S] - leak_i[3 * S +: S] - leak_i[4 * S +: S] - leak_i[5 * S +: S];
     wire [S-1:0] total_q = base_q - leak_q[0 +: S] - leak_q[S +: S] - leak_q[2 * S +: S] - leak_q[3 * S +: S] - leak_q[4 * S +: S] - leak_q[5 * S +: S];
     wire [27:0]  unused_rounding = {total_i[13:0], total_q[13:0]};
