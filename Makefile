@@ -18,13 +18,13 @@ ORFS_RESULTS := $(ORFS_DIR)/results/asap7/chest/base
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
-STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/1_synth.v \
+STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/1_synth.v RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	SDC_FILE=flow/constraints/chest_func.sdc SHIFT_SDC_FILE=flow/constraints/chest_shift.sdc REPORTS=$(REPORT_DIR)
 STAGE_SCRIPTS := flow/scripts/libraries.tcl $(PLATFORM_DIR)/derived
 
 .PHONY: ci platform synth floorplan scan pdn place timing image check-floorplan \
 	check-floorplan-cases check-gds check-gds-cases clean-flow scan-stitch cts grt grt-image drt \
-	fill eco final gds final-shift views final-image signoff
+	fill eco final gds final-shift views final-image unit-image signoff
 
 # platform cut at M7
 platform: $(PLATFORM_DIR)/derived
@@ -74,11 +74,22 @@ $(eval $(call stage,5_2_drt,$(FLOW_DIR)/5_1_grt.odb,drt))
 $(eval $(call stage,5_3_fill,$(FLOW_DIR)/5_2_drt.odb,fill))
 # the ECO on the routed database: repair against extracted wires in func,
 # hold repair in shift, routing again, then a last local repair
-$(eval $(call stage,6_1_eco,$(FLOW_DIR)/5_3_fill.odb flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl,eco))
-$(eval $(call stage,6_2_eco_shift,$(FLOW_DIR)/6_1_eco.odb flow/constraints/chest_shift.sdc $(CORNER_SCRIPTS),eco_shift))
-$(eval $(call stage,6_3_eco_route,$(FLOW_DIR)/6_2_eco_shift.odb flow/scripts/routing_layers.tcl,eco_route))
+$(FLOW_DIR)/6_1_eco_before.spef: $(FLOW_DIR)/5_3_fill.odb flow/scripts/extract_db.tcl flow/scripts/extract.tcl
+	$(STAGE_ENV) EXTRACT_INPUT=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/scripts/extract_db.tcl > $(LOG_DIR)/6_1_eco_extract.log 2>&1 \
+		|| (tail -30 $(LOG_DIR)/6_1_eco_extract.log; false)
+$(eval $(call stage,6_1_eco,$(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/6_1_eco_before.spef flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/eco_common.tcl,eco))
+$(eval $(call stage,6_2_eco_shift,$(FLOW_DIR)/6_1_eco.odb flow/constraints/chest_shift.sdc $(CORNER_SCRIPTS) flow/scripts/eco_common.tcl,eco_shift))
+# routing of the changed nets, again from the shift stage's database when a
+# pin has no access point (route_attempts.sh)
+$(FLOW_DIR)/6_3_eco_route.odb: $(FLOW_DIR)/6_2_eco_shift.odb $(FLOW_DIR)/5_3_fill.odb flow/scripts/eco_route.tcl \
+		flow/scripts/routing_layers.tcl flow/scripts/neighbours.tcl flow/scripts/route_attempts.sh $(STAGE_SCRIPTS)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(STAGE_ENV) ROUTE_BLOCKED=$(FLOW_DIR)/6_3_eco_route.blocked bash flow/scripts/route_attempts.sh \
+		$(FLOW_DIR)/6_3_eco_route.blocked $(LOG_DIR)/6_3_eco $(OPENROAD) flow/scripts/eco_route.tcl \
+		> $(LOG_DIR)/6_3_eco_route.log 2>&1 || (tail -30 $(LOG_DIR)/6_3_eco_route.log; false)
+	@cat $(LOG_DIR)/6_3_eco_route.log
 $(FLOW_DIR)/6_4_eco_fix.odb: $(FLOW_DIR)/6_3_eco_route.odb flow/scripts/eco_fix.sh flow/scripts/eco_fix.tcl \
-		flow/scripts/eco_fix_route.tcl flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl \
+		flow/scripts/eco_fix_route.tcl flow/scripts/eco_common.tcl flow/scripts/neighbours.tcl flow/scripts/route_attempts.sh flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl \
 		flow/scripts/routing_layers.tcl $(STAGE_SCRIPTS)
 	$(STAGE_ENV) LOG_DIR=$(LOG_DIR) OPENROAD="$(OPENROAD)" bash flow/scripts/eco_fix.sh > $(LOG_DIR)/6_4_eco_fix.log 2>&1 \
 		|| (tail -30 $(LOG_DIR)/6_4_eco_fix.log; false)
@@ -107,9 +118,12 @@ final-shift: $(FLOW_DIR)/6_final.odb
 		> $(LOG_DIR)/6_final_shift.log 2>&1 || (tail -30 $(LOG_DIR)/6_final_shift.log; false)
 
 # hand-off views for the SoC top: GDS, LEF abstract, Liberty for each corner
-# (each written in a session with that corner alone), netlist, SPEF and SDC
+# (each written in a session with that corner alone), netlist, SPEF for each
+# corner and the SDC of each mode
 VIEW_DIR := $(FLOW_DIR)/views
-VIEWS := $(addprefix $(VIEW_DIR)/,chest.gds chest.lef chest_ss.lib chest_ff.lib chest.v chest.spef chest.sdc)
+VIEW_CORNERS := ss tt ff
+VIEWS := $(addprefix $(VIEW_DIR)/,chest.gds chest.lef chest.v chest_func.sdc chest_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),chest_$(corner).lib chest_$(corner).spef))
 
 views: $(VIEWS)
 
@@ -117,29 +131,48 @@ $(VIEW_DIR)/chest.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/chest.v $(VIEW_DIR)/chest.spef &: $(FLOW_DIR)/6_final.odb
+$(VIEW_DIR)/chest.v: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEW_DIR)
-	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/chest.v
-	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/chest.spef
+	cp $(FLOW_DIR)/6_final.v $@
+
+# the kit has one set of extraction rules, so every corner gets the same
+# extracted parasitics
+$(VIEW_DIR)/chest_%.spef: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(FLOW_DIR)/6_final.spef $@
 
 $(VIEW_DIR)/chest_%.lib: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/constraints/chest_func.sdc
-	@mkdir -p $(VIEW_DIR)
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	$(STAGE_ENV) VIEW=timing CORNER=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/scripts/views.tcl \
 		> $(LOG_DIR)/views_$*.log 2>&1 || (tail -30 $(LOG_DIR)/views_$*.log; false)
 
-$(VIEW_DIR)/chest.lef $(VIEW_DIR)/chest.sdc &: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/constraints/chest_func.sdc
-	@mkdir -p $(VIEW_DIR)
+$(VIEW_DIR)/chest_%.sdc: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/constraints/chest_%.sdc
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	$(STAGE_ENV) VIEW=constraints MODE=$* CORNER=ss SDC_FILE=flow/constraints/chest_$*.sdc VIEW_DIR=$(VIEW_DIR) \
+		$(OPENROAD) flow/scripts/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || (tail -30 $(LOG_DIR)/views_$*.log; false)
+
+# the tool's abstract, then the keep-out on the cut layers too and the supply
+# pins on the feed points that sign-off names
+$(VIEW_DIR)/chest.lef: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/abstract_lef.py signoff/chest.toml
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	$(STAGE_ENV) VIEW=abstract CORNER=ss VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/scripts/views.tcl \
 		> $(LOG_DIR)/views_abstract.log 2>&1 || (tail -30 $(LOG_DIR)/views_abstract.log; false)
+	$(PYTHON_EXE) flow/scripts/abstract_lef.py $(FLOW_DIR)/6_final_abstract.lef $@ \
+		--keepout $(FLOW_DIR)/6_final_keepout.txt --sources signoff/chest.toml
 
 # picture of the routed design
 final-image: $(FLOW_DIR)/6_final.odb
 	$(PYTHON_EXE) flow/scripts/image.py $(FLOW_DIR)/6_final.def $(REPORT_DIR)/6_final.png --width 800 --layers "20/0 30/0 40/0 50/0 60/0 70/0" \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEFS) > $(LOG_DIR)/6_final_image.log 2>&1
 
+# the routed design with cells coloured by unit, for the README
+unit-image: $(FLOW_DIR)/6_final.odb
+	openroad -python -exit flow/scripts/unit_image.py $(FLOW_DIR)/6_final.odb $(REPORT_DIR)/6_final_units.png \
+		> $(LOG_DIR)/6_final_units_image.log 2>&1 || (tail -30 $(LOG_DIR)/6_final_units_image.log; false)
+
 # the whole sign-off of the level and the project's own checks, from the
 # checkout to GDS; runs outside CI
-signoff: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift
+signoff: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift unit-image
 	bash scripts/signoff.sh
 
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
@@ -200,6 +233,47 @@ check-gds-cases:
 	! $(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_DIR)/tests/gds_layers/m2_in_keepout.gds > $(FLOW_DIR)/tests/m2_in_keepout.log
 	grep -q "FAIL 1 shapes of 20/0 inside the keep-out" $(FLOW_DIR)/tests/m2_in_keepout.log
 	@echo "check-gds-cases: clean layout passed, both planted faults reported"
+
+.PHONY: check-lef check-lef-cases
+
+# the abstract: nothing above M7, the keep-out obstructed on M1 to M7, signal
+# pins on their sides, VDD and VSS on M7
+LEF ?= $(VIEW_DIR)/chest.lef
+check-lef:
+	$(PYTHON_EXE) scripts/check_lef.py $(LEF)
+
+# each planted fault must be reported by name; a crash or a bare exit code is no catch
+LEF_CASES := $(FLOW_DIR)/tests/lef
+check-lef-cases:
+	$(PYTHON_EXE) tests/cases/lef/make_cases.py $(LEF_CASES)
+	$(PYTHON_EXE) scripts/check_lef.py $(LEF_CASES)/good.lef
+	! $(PYTHON_EXE) scripts/check_lef.py $(LEF_CASES)/vdd_on_m8.lef > $(LEF_CASES)/vdd_on_m8.log
+	grep -q "FAIL layer M8 above M7 in pin VDD" $(LEF_CASES)/vdd_on_m8.log
+	! $(PYTHON_EXE) scripts/check_lef.py $(LEF_CASES)/v3_open.lef > $(LEF_CASES)/v3_open.log
+	grep -q "FAIL no OBS on V3 covers the keep-out" $(LEF_CASES)/v3_open.log
+	! $(PYTHON_EXE) scripts/check_lef.py $(LEF_CASES)/est_valid_west.lef > $(LEF_CASES)/est_valid_west.log
+	grep -q "FAIL pin est_valid on the west edge, not east" $(LEF_CASES)/est_valid_west.log
+	! $(PYTHON_EXE) scripts/check_lef.py $(LEF_CASES)/no_vss.lef > $(LEF_CASES)/no_vss.log
+	grep -q "FAIL no supply pin VSS" $(LEF_CASES)/no_vss.log
+	! $(PYTHON_EXE) scripts/check_lef.py $(LEF_CASES)/vdd_on_m6.lef > $(LEF_CASES)/vdd_on_m6.log
+	grep -q "FAIL supply pin VDD has no port on M7" $(LEF_CASES)/vdd_on_m6.log
+	@echo "check-lef-cases: good abstract passed, every planted fault reported"
+
+.PHONY: check-cancel-constants check-cancel-constants-fails
+
+# the cancellation's fixed top bits, proved at every width; each planted fault must be reported
+check-cancel-constants:
+	bash scripts/prove_cancel_constants.sh
+
+check-cancel-constants-fails:
+	@mkdir -p build/cancel_constants
+	! bash scripts/prove_cancel_constants.sh --fault tests/cases/cancel_constants/bias_short.patch \
+		> build/cancel_constants/bias_short.log
+	grep -q "cancel_constants width 11 FAIL" build/cancel_constants/bias_short.log
+	! bash scripts/prove_cancel_constants.sh --fault tests/cases/cancel_constants/sum_top_width_13.patch \
+		> build/cancel_constants/sum_top_width_13.log
+	grep -q "cancel_constants width 13 FAIL" build/cancel_constants/sum_top_width_13.log
+	@echo "check-cancel-constants-fails: both planted faults reported"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

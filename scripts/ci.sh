@@ -37,6 +37,7 @@ cases_match() {
 
 step model python3 -m unittest discover -v model
 step cases cases_match
+step cancel-constants make check-cancel-constants
 step function signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make platform synth floorplan scan pdn place scan-stitch
 step timing make timing
@@ -45,7 +46,8 @@ step floorplan make check-floorplan
 step scan-shift make check-scan-shift
 step reset-x make check-reset-x
 step vt-share make check-vt-share
-step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails check-vt-share-fails check-scan-shift-fails
+step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails check-vt-share-fails check-scan-shift-fails \
+    check-lef-cases check-cancel-constants-fails
 
 echo
 [ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"

@@ -32,12 +32,13 @@ step() {
 # RECORD=1 renews runs/signoff.csv with this run's figures, after a change that moves them
 step signoff signoff run signoff/chest.toml --out build/signoff/chest ${RECORD:+--record}
 step layers-and-keep-out make check-gds GDS="$flow/6_final.gds"
+step abstract make check-lef LEF="$flow/views/chest.lef"
 step floorplan make check-floorplan
 step scan-shift env ODB="$flow/6_final.odb" bash scripts/check_scan_shift.sh
 step reset-x make check-reset-x
 step vt-share env ODB="$flow/6_final.odb" openroad -no_init -exit scripts/check_vt_share.tcl
-step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails \
-    check-vt-share-fails check-scan-shift-fails
+step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-lef-cases \
+    check-reset-x-fails check-vt-share-fails check-scan-shift-fails
 
 echo
 [ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"

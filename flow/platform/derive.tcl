@@ -70,29 +70,6 @@ proc derive_lines {text} {
     return [join $kept \n]
 }
 
-# openrcx rules: metal index 8 and up is gone
-proc derive_rcx {text} {
-    set kept {}
-    set skipping 0
-    foreach line [split $text \n] {
-        if {[regexp {^LayerCount\s+\d+} $line]} {
-            lappend kept "LayerCount $::top_metal"
-            continue
-        }
-        if {[regexp {^Metal\s} $line]} {
-            set indices [regexp -all -inline {\d+} $line]
-            set skipping 0
-            foreach index $indices {
-                if {$index > $::top_metal} { set skipping 1 }
-            }
-        } elseif {[regexp {^END DensityModel} $line]} {
-            set skipping 0
-        }
-        if {!$skipping} { lappend kept $line }
-    }
-    return [join $kept \n]
-}
-
 # klayout technology: layer map, connectivity and symbols
 proc derive_lyt {text} {
     set kept {}
@@ -157,7 +134,6 @@ set derived {
     openRoad/pdn/BLOCKS_grid_strategy.tcl derive_lines
     openRoad/pdn/BLOCK_grid_strategy.tcl derive_lines
     openRoad/pdn/pdn.cfg derive_lines
-    rcx_patterns.rules derive_rcx
     KLayout/asap7.lyt derive_lyt
     KLayout/asap7.lyp derive_lyp
 }
@@ -192,13 +168,6 @@ foreach path [glob -directory $out/lef *.lef] {
 dict for {path filter} $derived {
     set text [read_file $out/$path]
     switch $filter {
-        derive_rcx {
-            foreach line [split $text \n] {
-                if {[regexp {^Metal\s} $line] && [tcl::mathfunc::max {*}[regexp -all -inline {\d+} $line]] > $top_metal} {
-                    lappend failures "$path: $line"
-                }
-            }
-        }
         derive_lyp {
             foreach number $removed_gds {
                 if {[regexp "<source>$number/" $text]} { lappend failures "$path: gds layer $number" }

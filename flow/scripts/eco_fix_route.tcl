@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] neighbours.tcl]
 read_db $env(ECO_FIX_INPUT)
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] routing_layers.tcl]
 
-# A last local repair at the macros' inputs, second part: the buffers that
+# A last local hold repair, second part: the buffers that
 # eco_fix.tcl found, put ahead of their pins on the routed database as read,
 # with no extraction in this session. Only the nets whose pins changed lose
 # their wires; given the global routes again, the router keeps every other
@@ -11,7 +13,6 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 # pass, against 12,146 when every net is routed).
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set dbu [$block getDefUnits]
 set added 0
 set changed_nets {}
 set channel [open $env(ECO_FIX_PINS)]
@@ -21,34 +22,25 @@ close $channel
 remove_fillers
 foreach line $lines {
     if {$line eq ""} continue
-    lassign $line pin count
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    lassign $line name pin count
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
     for {set i 0} {$i < $count} {incr i} {
         set net [$iterm getNet]
         if {$net ni $changed_nets} { lappend changed_nets $net }
-        set name "eco_fix$env(ECO_FIX_ROUND)_hold_$added"
-        set cell [odb::dbInst_create $block $buffer $name]
-        set new_net [odb::dbNet_create $block "${name}_net"]
+        set cell_name "eco_fix$env(ECO_FIX_ROUND)_hold_$added"
+        set cell [odb::dbInst_create $block $buffer $cell_name]
+        set new_net [odb::dbNet_create $block "${cell_name}_net"]
         $iterm disconnect
         $iterm connect $new_net
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $new_net
-        # beside the macro's pin edge, west or east as it is turned
-        set box [$iterm getBBox]
-        set outline [$inst getBBox]
-        if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
-            set x [expr {[$outline xMin] - 2 * $dbu}]
-        } else {
-            set x [expr {[$outline xMax] + 2 * $dbu}]
-        }
-        $cell setLocation $x [$box yMin]
+        $cell setLocation {*}[buffer_site $inst $iterm]
         $cell setPlacementStatus PLACED
         incr added
     }
 }
-puts "eco_fix: $added buffers at [llength $lines] macro inputs"
+puts "eco_fix: $added buffers at [llength $lines] inputs"
 
 # legal places for the new cells; the others stay where they are
 set locked {}
@@ -62,14 +54,22 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# the nets whose pins moved lose their wires; the others keep theirs
+# the nets whose pins moved lose their wires, and those of the new cells'
+# neighbours; the others keep theirs
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[string match eco_fix$env(ECO_FIX_ROUND)_hold_* [$inst getName]]} { lappend new_cells $inst }
+}
+clear_neighbours $new_cells
+
+clear_blocked
 foreach net $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco_fix: wires of [llength $changed_nets] nets cleared"
 global_route -congestion_iterations 50 -verbose
-detailed_route -output_drc [file rootname $env(ECO_FIX_OUTPUT)]_drc.rpt -verbose 1
+route_or_record [file rootname $env(ECO_FIX_OUTPUT)]_drc.rpt
 
 set fillers {}
 foreach vt {L SL} {

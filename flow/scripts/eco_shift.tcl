@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_summary.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $env(RESULTS)/6_1_eco.odb
 set ::clock_tree_built 1
 
@@ -27,6 +28,7 @@ stage_summary 6_2_eco_shift_before "extracted parasitics, new nets without wires
 
 set margin 10.0
 set block [ord::get_db_block]
+set terminals [net_terminals]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set added 0
 
@@ -34,7 +36,7 @@ set added 0
 proc reset_hold_slack {port pin} {
     set worst ""
     foreach corner {slow fast} {
-        foreach path [find_timing_paths -from [get_ports $port] -to [get_pins $pin] -path_delay min \
+        foreach path [find_timing_paths -from [get_ports $port] -to $pin -path_delay min \
                           -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} { set worst $slack }
@@ -50,14 +52,13 @@ foreach port $ports {
     foreach corner {slow fast} {
         foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scenes $corner \
                           -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
-            set pin [get_full_name [get_property $path endpoint]]
+            set pin [get_property $path endpoint]
             if {$pin ni $pins} { lappend pins $pin }
         }
     }
     foreach pin $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set count 0
         while {[set slack [reset_hold_slack $port $pin]] ne "" && $slack < $margin && $count < 12} {
             set net [$iterm getNet]
@@ -74,7 +75,7 @@ foreach port $ports {
             incr added
             incr count
         }
-        puts [format "eco_shift: %s to %s, %d buffers, hold slack %.1f ps" $port $pin $count $slack]
+        puts [format "eco_shift: %s to %s, %d buffers, hold slack %.1f ps" $port [get_full_name $pin] $count $slack]
     }
 }
 puts "eco_shift: $added buffers on reset port paths"
@@ -92,4 +93,5 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 stage_summary 6_2_eco_shift "extracted parasitics, new nets without wires"
 
+write_changed_nets $terminals $env(RESULTS)/6_2_eco_shift_nets.txt
 write_db $env(RESULTS)/6_2_eco_shift.odb

@@ -26,8 +26,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $env(REPORTS)/5_1_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 15 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $env(REPORTS)/5_1_grt_congestion_final.rpt
