@@ -274,8 +274,83 @@ descriptor until the sources were reset together.
 Integration
 -----------
 
-These are the conditions that the SoC meets around the block; the block's own checks cannot see
-them.
+The SoC carries eight instances of the block, one for each receive chain and 80 MHz segment. Each
+instance is placed from the abstract and timed with the views below. The SoC meets the conditions
+of this section around every instance, because the block's own checks cannot see them.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 245.376 um by 153.36 um, with its origin at the south-west corner. Every signal pin
+is 0.024 um wide and reaches 0.084 um into the outline from its edge. No pin lies on the south
+edge.
+
+============================================= ===== ===== ==================== ===== ======
+ports                                         edge  layer span (um)            clock budget
+============================================= ===== ===== ==================== ===== ======
+``tone_*``, ``desc_*``                        west  M4    y 74.592 to 85.368   clk   450 ps
+``est_*``                                     east  M4    y 72.576 to 85.08    clk   550 ps
+``s_axi_*``                                   north M5    x 101.472 to 114.264 aclk  900 ps
+``scan_in``, ``scan_out``                     north M5    x 101.472 to 114.264 clk   500 ps
+``clk``, ``aclk``, ``rst_n``, ``aresetn``     north M5    x 101.472 to 114.264
+``scan_en``, ``scan_mode``                    north M5    x 101.472 to 114.264
+============================================= ===== ===== ==================== ===== ======
+
+The budget is the time that the logic outside a port may take in the functional mode, on inputs and
+outputs alike, counted from the mean clock arrival at the block's registers (Girasol-CHEST
+specification, Clocks, resets and modes). The scan ports are idle in that mode. In the shift mode
+every port has 2.0 ns of its 10 ns cycle. The block was closed with every input driven by a
+BUFx4_ASAP7_75t_L and every output loaded with 5 fF. The timing views give the port arcs against
+input slew and output load, so the SoC top times its own drivers and loads with them.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is the south-east corner from x = 196.29 um to the east edge and from the south edge to
+y = 51.3 um, one fifth of the width by one third of the height rounded outward to the site and row
+grid. The block has no cell, pin, wire or strap in it on any layer. The SoC places the voltage and
+thermal monitor of the instance there, and nothing else.
+
+The abstract obstructs the whole outline on M1 to M7, and the keep-out on the cut layers V1 to V6 as
+well, so the SoC router takes none of its own nets across the corner. The kit's technology defines
+no overlap layer, so the abstract cannot give the outline as an L shape. The SoC flow must therefore
+let the monitor and its wiring overlap the block's outline and obstruction inside the keep-out.
+
+Supply
+~~~~~~
+
+The package's feed points land on M7 over the block. The block's M7 carries a VDD column every
+40 um at x = 20 + 40k um and a VSS column 20 um east of each. A column is seven straps of 0.624 um,
+0.96 um apart, and the feed point lies on its middle strap. No feed point lies in the keep-out, and
+the VSS column at x = 240 um has none.
+
+===== ========================= ================ ======
+rail  x (um)                    y (um)           points
+===== ========================= ================ ======
+VDD   20, 60, 100, 140, 180     20, 60, 100, 140 20
+VDD   220                       60, 100, 140     3
+VSS   40, 80, 120, 160          20, 60, 100, 140 16
+VSS   200                       60, 100, 140     3
+===== ========================= ================ ======
+
+The abstract has the pins VDD (power) and VSS (ground) with one port at each feed point, a square of
+0.624 um on M7 centred on it.
+
+The static drop is limited to 3% of the supply on each rail, 18.9 mV at the slow corner's 0.63 V,
+and the drops of the block and of the SoC grid add. The block's own drop, from the feed points to
+its cells, is measured by sign-off at the typical corner's power (2.26% and 2.14% of 0.7 V in run
+9). The SoC grid, from the package to each feed point, may drop at most 18.9 mV less the block's
+own drop:
+
+===== ==================== ================
+rail  block's own (run 9)  SoC grid at most
+===== ==================== ================
+VDD   15.8 mV              3.1 mV
+VSS   15.0 mV              3.9 mV
+===== ==================== ================
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ========================== =============================================================================
 condition                  requirement
@@ -289,8 +364,38 @@ clock skew at the ports    a rising edge of ``aclk`` reaches its port at most 20
 resets                     ``rst_n`` resets the tone source, the descriptor source and the detector with
                            the block (Resets); each reset is held low for at least four cycles of its
                            running clock
-port timing                the logic outside each port takes at most its budget of the specification
-                           (450 ps west, 550 ps east, 900 ps on the AXI4-Lite port), counted from the
-                           mean clock arrival at the block's registers
 scan                       ``scan_en`` and ``scan_mode`` are 0 in functional operation
 ========================== =============================================================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views from the final database.
+
+===================== ===================================================================
+view                  content
+===================== ===================================================================
+``chest.lef``         abstract: outline, pins, supply ports and obstructions, nothing above
+                      M7
+``chest.gds``         layout, nothing above M7; the memory macros are empty cells, because
+                      the kit has no layout for them
+``chest.v``           netlist of the final layout
+``chest_ss.lib``      timing model of the functional mode at SS (0.63 V, 100 C)
+``chest_tt.lib``      timing model of the functional mode at TT (0.7 V, 25 C)
+``chest_ff.lib``      timing model of the functional mode at FF (0.77 V, 0 C)
+``chest_ss.spef``     parasitics of the routed design at SS
+``chest_tt.spef``     parasitics at TT, the same extraction
+``chest_ff.spef``     parasitics at FF, the same extraction
+``chest_func.sdc``    constraints of the functional mode, as the block was signed off
+``chest_shift.sdc``   constraints of the shift mode, as the block was signed off
+===================== ===================================================================
+
+Each timing model is written in a session with that corner's cell libraries alone, and without the
+driving cell at the inputs, which the SoC top supplies. The shift mode has no timing model. The SoC
+times it from the netlist, the parasitics and the shift constraints. The kit has one set of
+extraction rules, so the three parasitics files hold one extraction and RC is the same at every
+corner. In the constraints each port delay refers to the clock pin of the register nearest the mean
+clock arrival, which is where the budgets count from.
+
+The memory macros have a typical view only, which serves at every corner with a 10% derate, early
+and late, from the constraints. Every figure of a path through a macro is therefore an estimate.

@@ -226,13 +226,58 @@ shift     both 10 ns, in phase          ``scan_en`` 1, ``scan_mode`` 1
 Scan is full: every flop becomes a scan flop (SDFH) after synthesis, and eight chains are stitched
 by placement, balanced to within one flop, with a lockup latch where a chain passes from one clock
 to the other. Clock gates are ICG cells whose test enable is ``scan_en``. Port registers are not
-gated, so their clock arrival stays near the mean.
+gated, so their clock arrival stays near the mean. In the layout a gate with 200 registers or more
+is copied, one copy with the gate's inputs for each cluster of at most 128 registers, so that every
+gated tree stays small, and each gate takes its clock from the tree net that brings its registers
+nearest the mean arrival of all registers.
 
 Port budgets count from the mean clock arrival at the registers: 450 ps in and out on the west
 ports, 550 ps on the east ports and 900 ps on the AXI4-Lite port, with a minimum of 0. Every port is
 driven by a BUFx4_ASAP7_75t_L and loaded with 5 fF. In shift mode every port has 2.0 ns. The two
 reset inputs carry the only timing exceptions: a maximum delay of one period of their own clock to
 the first synchronizer stage, and no hold check, because they are asynchronous.
+
+Size
+----
+
+The requirements estimate the block at about 47,000 cells. Every accepted width synthesizes above
+that, and the count grows with ``FFT_WIDTH``, so the width is set to 11, the nearest (run 2). With
+the flow's synthesis settings the RTL of run 2 gave these counts, the ten macros included:
+
+========= ========
+width     cells
+========= ========
+11        62,679
+12        66,680
+13        70,021
+14        75,164
+========= ========
+
+The count by unit at width 11 comes from a hierarchical synthesis with the same settings, in which
+the seven units are kept as modules and everything below them is flattened into its unit. It counts
+standard cells without the macros, and the wrappers, clock gates and reset synchronizers go to the
+unit that holds them. Its total is 2,497 cells (4.0%) above the flat synthesis, because no constant
+or unused signal is removed across a unit's ports.
+
+======================= ========
+module                  cells
+======================= ========
+``chest_fft``           35,140
+``chest_cancel``        14,696
+``chest_capture``       5,710
+``chest_readout``       3,777
+``chest_taps``          2,321
+``chest_sequencer``     2,191
+``chest_regs``          758
+``chest`` (top level)   20
+total                   64,613
+======================= ========
+
+The planned size at width 11 is about 62,100 cells, which is what the flat synthesis of the flow
+gives (62,116 standard cells) since the fixed top bits of the cancellation's carry-save words are no
+longer registered; before that change it gave 62,673. The locked limits keep 94,000 cells, twice the
+requirements' estimate, as the base of the sign-off size check, which admits a synthesized netlist
+of up to 1.5 times that base.
 
 Floorplan
 ---------
@@ -241,8 +286,8 @@ The die is 245.376 um by 153.36 um (1.6:1, 37,631 um2), with a core margin of 2.
 synthesized standard cells, taps and macros at ``FFT_WIDTH`` 11 cover 17,777 um2, which is 52.9% of the
 core less the keep-out (33,621 um2). The height is a multiple of eight rows, so that the north
 macros, whose tops meet the core edge, keep their M4 pins on the 48 nm track grid. The keep-out is the
-south-east corner from x = 196.301 um and up to y = 51.12 um, one fifth of the width by one third of
-the height rounded outward to the site and row grid. It holds no rows, cells, pins, routing or straps on any layer, and the row above it is
+south-east corner from x = 196.29 um and up to y = 51.3 um, which is one fifth of the width
+(196.301 um) by one third of the height (51.12 um) rounded outward to the site and row grid. It holds no rows, cells, pins, routing or straps on any layer, and the row above it is
 cut as well, because its lower rail would lie on the keep-out's edge.
 
 ============== ================ ================================================================

@@ -6,7 +6,9 @@ Every run that decided something, newest last. Timing is func mode at the slow c
 placement and use placement parasitics with ideal clocks. Run 4 was extracted once by OpenRCX after
 detailed routing. Run 5 was routed in detail, but its timing, marked (g), is still that of global
 route. Runs 6 and later went to GDS and through the whole sign-off, whose own extraction gives their
-figures (stage "sign-off"). Hold is the worst of SS and FF where both ran. Area is the synthesized
+figures (stage "sign-off"); from run 10 on, the flow extracts with sign-off's rules, and its own
+figures equal sign-off's at SS and FF. Run 11 tried the tree stage alone on run 9's stitched
+database (stage "tree", placement parasitics after the stage's repair). Hold is the worst of SS and FF where both ran. Area is the synthesized
 standard-cell area without macros, or the placed one where marked (p).
 
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
@@ -21,7 +23,18 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 7   a689fab, grid within width rule sign-off  +32.9    0        -4.4 (SS) 0        0       68,109 8,771 (p)
 8   414e8c2, grid for 3% drop       sign-off  +1.4     0        -3.9 (FF) 0        0       69,202 8,850 (p)
 9   3ff1afa, local macro-input ECO  sign-off  +1.4     0        +1.5 (SS) 0        0       69,228 8,852 (p)
+10  run 9 extracted with kit rules  routed    +1.4     0        +1.5 (SS) 0        0       69,228 8,852 (p)
+11  4e11256 tree stage on run 9     tree      +10.4    0        +3.8 (FF) not run  not run 65,724 not recorded
+12b a08adb6, clean rebuild, pass b  sign-off  +15.1    0        +8.8 (FF) 0        0       66,893 8,653 (p)
+12e b53d62d, clean rebuild, pass e  sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
+
+The commits that runs 10 to 12 name (4e11256, a08adb6, c0979d8, ac491b5, b53d62d and, for the
+RTL, 055173b) were made in a session whose commits did not reach the main line. Their final content
+is in commits 42b645a (limits), fd183a3 (RTL) and e7c651a (flow) of the main line; the versions in
+between, which passes 12a to 12d used, are not kept. Commit e7c651a also replaces the retry of the
+ECO's routing stage in the failed session by a new session (``route_attempts.sh``), which run 12
+did not use.
 
 Records
 -------
@@ -41,3 +54,9 @@ Records
   miss that was left.
 - ``09_local_repair.rst``: the last ECO stage, which repairs hold at the macros' inputs and routes
   only the changed nets, and the whole sign-off that passes.
+- ``10_flow_against_signoff.rst``: why the flow's extraction read 12 ps more delay than sign-off's,
+  and the flow reading the kit's rules whole.
+- ``11_gated_trees.rst``: the gated clock trees at the cause of the setup margin, copies of the
+  spread gates, their balance against the registers, and the clock slew.
+- ``12_clean_rebuild.rst``: ``make signoff`` from an empty build folder, the passes that the ECO's
+  routing and the port skew took, and the two clean builds that agreed through global route.

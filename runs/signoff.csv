@@ -1,16 +1,16 @@
 name,figure,value
 chest,bench_cycles,64745
 chest,bench_ready_cycles,14415
-chest,cell_area_um2,8852.25
+chest,cell_area_um2,8654.06
 chest,core_area_um2,35927
 chest,die_area_um2,37630.9
 chest,excepted_endpoints,8
 chest,exceptions,8
-chest,hold_slack_ns,0.001476
+chest,hold_slack_ns,0.007278
 chest,max_delays_ns,3
 chest,period_ns,1
-chest,power_mw,69.9843
-chest,setup_slack_ns,0.00144
-chest,synth_cells,62673
-chest,timed_endpoints,28006
-chest,wire_length_um,376575
+chest,power_mw,68.7983
+chest,setup_slack_ns,0.015585
+chest,synth_cells,62116
+chest,timed_endpoints,28002
+chest,wire_length_um,362665

@@ -7,67 +7,72 @@ transform engine with leakage cancellation between the rounds, and streams the r
 detector. It is one flat level, `chest`, on ASAP7 with the metal stack cut at M7, clocked at
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![routed design](doc/images/routed.png)
+![placed cells by unit](doc/images/units.png)
 
-Run 9 after routing, drawn by `make final-image` (`flow/scripts/image.py` on the final DEF): M2 to
-M7 with the power grid's M6 pairs (blue) and seven-strap M7 columns (red), the ten macros as the
-lighter blocks, and the keep-out hatched at the south-east corner.
+Run 12 (pass e) after routing, drawn by `make unit-image` (`flow/scripts/unit_image.py` on the final
+database): standard cells coloured by the unit of their nearest registers, clock cells grey, the ten
+macros outlined with their names, the M7 feed columns faint, and the keep-out hatched at the
+south-east corner.
 
 ## Status
 
-Signed off: `signoff run signoff/chest.toml`, run whole on the GDS of run 9 (scripts of commit
-3ff1afa) with the pending list of this commit, ends `SIGNOFF PASS chest: 29 passed` (five checks
-not applicable: nothing frozen, no antenna rules in the kit, no committed views to compare, no
-hardened sub-block, no planted fault listed). The figures below come from `RECORD=1 make signoff`
-on the same database and scripts, whose record is `runs/signoff.csv`; that run failed only because
-two pending rows for a hold miss of run 8 no longer matched anything, and they are removed. The
-only pending row left is the locked limits' cell count (below). Margins are thin; see Open.
+Signed off: run 12 pass e, `RECORD=1 make signoff` on the build folder of run 12 (RTL of commit
+fd183a3; flow scripts as in commit e7c651a, save the retry of the ECO's routing stage, which pass e
+did not reach), ends `SIGNOFF PASS chest: 28 passed` (not applicable:
+nothing frozen, no antenna rules in the kit, no committed views to compare, no hardened sub-block,
+no planted fault listed, and the record, which this run renewed in `runs/signoff.csv`). Run 12
+started from an empty build folder on a fresh clone, but it took five passes on the same folder,
+each resuming from the stage that a fix changed (`runs/12_clean_rebuild.rst`), so one `make
+signoff` from empty has not yet gone through. `signoff run --release` on the same database with
+that record ended `SIGNOFF PASS chest: 29 passed`. The figures below are pass e's sign-off.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup +1.4 ps at SS, +122 ps at TT, +179 ps at FF (func) | run 9, sign-off |
-| hold at SS, TT and FF | met | +1.5 ps (SS), +4.8 ps (TT), +2.0 ps (FF), func and shift alike | run 9, sign-off |
-| shift mode | met | setup +4.80 ns; hold as in func | run 9, sign-off |
-| latency, last tone to `est_last` | at most 15,000 cycles | 14,415 (four users, four symbols) | testbench run workload |
-| cells | about 47,000 (estimate) | 62,673 at synthesis at `FFT_WIDTH` 11, the nearest width; 69,228 placed with tree, repair and ECO | run 9, sign-off |
-| outline | 1.6:1 from 53% utilization | 245.376 x 153.36 um, 37,631 um2; 52.9% after the floorplan, 54.3% after placement (`make check-floorplan`) | runs 3 and 9 |
-| static IR drop per rail | at most 3% | 2.26% VDD (15.8 mV), 2.14% VSS, fed at the M7 array of 40 um | run 9, sign-off |
-| power | | 70.0 mW on the workload at TT, 48.5 mW of it the macros' stated power | run 9, sign-off |
-| clock tree | sign-off limits | port-register skew 29 ps against 50; clock slew 59.2 ps at TT against 60 | run 9, sign-off |
-| no shapes on V7, M8, V8, M9 | none | none, and none in the keep-out (`make check-gds`) | run 9 |
-| DRC, LVS, routing | clean | DRC clean beyond the classes that stock blocks break (80 of 400 windows); LVS by tracing the GDS to the cells' pins, since the kit has no LVS deck; 0 router violations | run 9, sign-off |
-| SLVT share of cells | at most 28% | 7.9% of 68,868 cells of the final design (`scripts/check_vt_share.tcl`) | run 9 |
-| scan | eight chains, balanced | 802, 802 and six of 801 flops, shifted through in simulation of the final netlist | run 9 |
-| function | bench, coverage, mutants | 12 runs pass on RTL and on both netlists from random starts; lines 100%, branches 99.8%; 28 of 30 mutants and 20 of 20 in control logic caught | run 9, sign-off |
+| clock | 1.0 GHz at SS | setup +15.6 ps at SS, +123.5 ps at TT, +169.7 ps at FF (func) | run 12e, sign-off |
+| hold at SS, TT and FF | met | +17.1 ps (SS), +12.9 ps (TT), +7.3 ps (FF), func and shift alike | run 12e, sign-off |
+| shift mode | met | setup +4.82 ns; hold as in func | run 12e, sign-off |
+| latency, last tone to `est_last` | at most 15,000 cycles | 14,415 (four users, four symbols) | testbench run workload, run 12e sign-off |
+| cells | about 47,000 (estimate) | 62,116 at synthesis at `FFT_WIDTH` 11, the nearest width, which is the planned size (specification, Size); the locked limits keep 94,000, twice the estimate, as the size check's base; 66,906 placed with tree, repair and ECO | run 12e, sign-off |
+| outline | 1.6:1 from 53% utilization | 245.376 x 153.36 um, 37,631 um2 (the locked goal, met); 54.1% of the core less the keep-out (`make check-floorplan`) | run 12e |
+| static IR drop per rail | at most 3% | 2.26% VDD (15.8 mV), 2.12% VSS (14.9 mV), fed at the M7 array of 40 um | run 12e, sign-off |
+| power | | 68.8 mW on the workload at TT, 48.5 mW of it the macros' stated power (an estimate: typical-only macro views) | run 12e, sign-off |
+| clock tree | sign-off limits | clock slew 35.6 ps at TT against 60; port-register skew 30.3 ps against 50 | run 12e, sign-off |
+| no shapes on V7, M8, V8, M9 | none | none, and none in the keep-out (`make check-gds`); the abstract LEF passes `make check-lef` | run 12e |
+| DRC, LVS, routing | clean | DRC clean beyond the classes that stock blocks break; LVS by tracing the GDS to the cells' pins, since the kit has no LVS deck; 0 router violations | run 12e, sign-off |
+| SLVT share of cells | at most 28% | 7.3% of 66,564 cells of the final design (`scripts/check_vt_share.tcl`) | run 12e |
+| scan | eight chains, balanced | eight chains of 799 flops, shifted through in simulation of the final netlist | run 12 |
+| function | bench, coverage, mutants | 12 runs pass on RTL and on both netlists from random starts; 28 of 30 mutants and 20 of 20 in control logic caught | run 12e, sign-off |
 
-Closed: the specification, interface manual with integration notes, the reference model and its
-cases, the RTL of every unit at full size, the testbench with twelve runs, the seven-layer
-platform, constraints for both modes, and every back-end stage as a script that saves a database:
-floorplan, scan-flop swap, power grid, placement, scan stitching, clock trees, repair at SS and FF,
-global and detailed routing, fill, the ECO (func repair on extracted wires, shift hold at the reset
-and scan inputs, routing again, and a local hold repair at the macros' inputs that routes only the
-changed nets), OpenRCX extraction, GDS through the derived layer map and the
-hand-off views. `make signoff` builds the level from the checkout to GDS and views, runs the whole
-sign-off and the project's own checks. Coverage is part of CI.
+Closed: the specification with its size section, the interface manual with integration notes for
+the SoC top, the reference model and its cases, the RTL of every unit at full size, the testbench
+with twelve runs, the seven-layer platform, constraints for both modes, and every back-end stage as
+a script that saves a database: floorplan, scan-flop swap, power grid, placement, scan stitching,
+clock trees (with copies of spread clock gates, gated trees balanced against the registers, leaf
+buffers beside their registers and clock drivers sized for the slew), repair at SS and FF, global
+and detailed routing, fill, the ECO (extraction, func repair on the extracted wires, shift hold at
+the reset and scan inputs, routing of the changed nets and their neighbours only, and a last local
+hold repair in both modes), OpenRCX extraction with the kit's rules as sign-off reads them, GDS
+through the derived layer map and the hand-off views with their LEF check. `make signoff` builds
+the level from the checkout to GDS and views, runs the whole sign-off and the project's own checks.
 
-RTL freeze: the RTL of commit d9f7255 is frozen, with the outline of 245.376 x 153.36 um
-(1.6:1, die area 37,631 um2), where the synthesized cells, taps and macros fill 52.9% of the core
-less the keep-out. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit d9f7255 was frozen with the outline of 245.376 x 153.36 um (1.6:1,
+die area 37,631 um2). One change followed, with the final netlist as its reason: the 18 constant
+registers of the cancellation's carry-save words are gone (commit fd183a3, proved by
+`make check-cancel-constants` at widths 11 to 14).
 
 Open:
 
-- Margins are thin: setup +1.4 ps at SS by sign-off, where the flow's own OpenRCX shows -10.6 ps on
-  two paths from the cancellation coefficients through the Booth selects, launched up to 116 ps
-  later than they are captured inside the cancellation unit's gated clock; hold +1.5 ps; clock slew
-  59.2 ps against 60. The balance of that gated tree is to be improved.
-- The ECO's second stage routes the whole design again after its repair, which moves timing by
-  several picoseconds from run to run; only the last stage routes locally.
-- Eighteen registers of the cancellation's carry-save sums hold constant top bits, which synthesis
-  ties; removing them needs the sums restructured, after RTL freeze only with a reason.
+- One `make signoff` from an empty build folder has not gone through: run 12 took five passes on
+  one folder (DRT-1231 in the ECO's routing twice, a port-skew miss, then DRT-1231 in the last
+  stage), each fix committed and the folder resumed from the changed stage.
+- Repeatability: two clean builds of run 12 were equal byte for byte through global route, and the
+  ECO's extraction, repair, shift repair and routing stages, run twice from the same routed
+  database, wrote equal databases; the last ECO stage and the final stage were not compared.
+- Release 1.0 is not cut: it follows a signed-off one-pass clean rebuild and `--release`.
 - The clock-gate enables' reset terms are not reached by the four-state check; gate-level runs of
   sign-off from random starts pass, which is the only cover for them.
-- The locked limits give 94,000 as the planned cell count, twice the requirements' 47,000; the item
-  stands in `signoff/pending`. The outline is for the locked limits to take up at RTL freeze.
+- The cancellation change is proved by its constant bits and the bench at width 11; an equivalence
+  check of the old and new unit timed out and is not claimed.
 
 ## Using the repository
 
@@ -77,15 +82,32 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the integration test: model tests, case check, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault |
-| `make signoff` | the level from the checkout to GDS (about 75 minutes on 8 threads: runs 7 to 9), the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; `RECORD=1` renews `runs/signoff.csv` |
+| `bash .ci/run` | the integration test: model tests, case check, the proof of the cancellation's constant bits, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault (about 19 minutes on this machine) |
+| `make signoff` | the level from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; `RECORD=1` renews `runs/signoff.csv` |
 | `make gds` | synthesis to the routed, filled, repaired and extracted GDS under `build/flow` |
-| `make views` | GDS, abstract LEF, Liberty at SS and at FF (each written with its corner alone), netlist, SPEF and SDC under `build/flow/views` |
+| `make views` | the hand-off views under `build/flow/views` (below) |
 | `make timing`, `make final-shift` | placed timing in both modes; shift-mode timing of the final design |
+| `make unit-image`, `make final-image` | the picture above; the routed layers of the final DEF |
+| `make check-cancel-constants` | the SAT proof that the carry-save bits left out of the cancellation's registers are constant at widths 11 to 14 |
 | `python3 model/generate_cases.py` | the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants` | function sign-off |
 
-`NUM_CORES` (default 8) sets the threads of every stage; results repeat at a fixed thread count.
+Hand-off views, all built by `make views` from the final database and never committed:
+
+| view | content |
+|---|---|
+| `chest.lef` | abstract: outline, pins on their sides, VDD and VSS ports on the M7 feed points, the keep-out obstructed on M1 to M7 and V1 to V6, nothing above M7 (`make check-lef`) |
+| `chest.gds` | the layout; the memory macros are empty cells, since the kit has no layout for them |
+| `chest.v` | netlist of the final layout |
+| `chest_ss.lib`, `chest_tt.lib`, `chest_ff.lib` | timing models of the functional mode, each written with its corner's libraries alone and without the ports' driving cell |
+| `chest_ss.spef`, `chest_tt.spef`, `chest_ff.spef` | the routed parasitics; the kit has one set of extraction rules, so the three hold one extraction |
+| `chest_func.sdc`, `chest_shift.sdc` | the constraints of each mode as signed off |
+
+The memory macros have typical views only, used at every corner with a 10% derate, so every figure
+of a path through a macro is an estimate.
+
+`NUM_CORES` (default 8) sets the threads of every stage; results repeat at a fixed thread count
+(run 12: two clean builds gave equal databases through global route).
 `build/` holds every result and is never committed. Make rebuilds by file dates, and
 `scripts/keep_dates.py` gives each committed file whose content a build has already seen that
 build's date, so a new checkout rebuilds only the stages whose inputs changed.
