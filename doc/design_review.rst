@@ -85,7 +85,7 @@ or run that covers the finding and says whether it has run.
        cover the gate enables themselves: removing the reset term from any of the six clock-gate enables
        leaves every control output known, because those gates clock only data registers that are written
        before use. Sign-off's gate-level runs of every bench run on the synthesized and the final
-       netlist from three random starts and from all ones pass (runs 7, 8, 12b and 12e), which is the only cover
+       netlist from three random starts and from all ones pass (runs 7, 8, 12b, 12e and 13), which is the only cover
        for the gate enables' reset terms.
    * - R9
      - Software changes both scaling schedules in two writes, and a PPDU that starts between them uses a new

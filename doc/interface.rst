@@ -399,3 +399,8 @@ clock arrival, which is where the budgets count from.
 
 The memory macros have a typical view only, which serves at every corner with a 10% derate, early
 and late, from the constraints. Every figure of a path through a macro is therefore an estimate.
+
+The block closes hold with +7.3 ps at FF, its smallest margin (release 1.0). Hold inside a block can
+read a few picoseconds worse in flat timing at the top than in the block alone, so the SoC top
+should time the instances flat at FF, from the netlist and parasitics, rather than from the timing
+models alone.

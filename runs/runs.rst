@@ -27,6 +27,7 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 11  4e11256 tree stage on run 9     tree      +10.4    0        +3.8 (FF) not run  not run 65,724 not recorded
 12b a08adb6, clean rebuild, pass b  sign-off  +15.1    0        +8.8 (FF) 0        0       66,893 8,653 (p)
 12e b53d62d, clean rebuild, pass e  sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
+13  b052679, one-pass clean, v1.0  sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 The commits that runs 10 to 12 name (4e11256, a08adb6, c0979d8, ac491b5, b53d62d and, for the
@@ -60,3 +61,5 @@ Records
   spread gates, their balance against the registers, and the clock slew.
 - ``12_clean_rebuild.rst``: ``make signoff`` from an empty build folder, the passes that the ECO's
   routing and the port skew took, and the two clean builds that agreed through global route.
+- ``13_one_pass_rebuild.rst``: ``make signoff`` from an empty build folder in one go, the ECO
+  stages run twice from one routed database, and release 1.0.

@@ -9,39 +9,38 @@ detector. It is one flat level, `chest`, on ASAP7 with the metal stack cut at M7
 
 ![placed cells by unit](doc/images/units.png)
 
-Run 12 (pass e) after routing, drawn by `make unit-image` (`flow/scripts/unit_image.py` on the final
-database): standard cells coloured by the unit of their nearest registers, clock cells grey, the ten
-macros outlined with their names, the M7 feed columns faint, and the keep-out hatched at the
-south-east corner.
+Release 1.0 after routing, drawn by `make unit-image` (`flow/scripts/unit_image.py` on the final
+database of run 13; byte for byte the picture of run 12 pass e): standard cells coloured by the unit
+of their nearest registers, clock cells grey, the ten macros outlined with their names, the M7 feed
+columns faint, and the keep-out hatched at the south-east corner.
 
 ## Status
 
-Signed off: run 12 pass e, `RECORD=1 make signoff` on the build folder of run 12 (RTL of commit
-fd183a3; flow scripts as in commit e7c651a, save the retry of the ECO's routing stage, which pass e
-did not reach), ends `SIGNOFF PASS chest: 28 passed` (not applicable:
-nothing frozen, no antenna rules in the kit, no committed views to compare, no hardened sub-block,
-no planted fault listed, and the record, which this run renewed in `runs/signoff.csv`). Run 12
-started from an empty build folder on a fresh clone, but it took five passes on the same folder,
-each resuming from the stage that a fix changed (`runs/12_clean_rebuild.rst`), so one `make
-signoff` from empty has not yet gone through. `signoff run --release` on the same database with
-that record ended `SIGNOFF PASS chest: 29 passed`. The figures below are pass e's sign-off.
+**Release 1.0 is commit b052679, tagged `v1.0`.** Run 13 is one `make signoff NUM_CORES=8` on a
+fresh clone of b052679 with `build/` linked to an empty folder, run once and not resumed: 1 h 38 min
+of wall time, exit status 0, `SIGNOFF PASS chest: 29 passed` (not applicable: nothing frozen, no
+antenna rules in the kit, no rebuilt view, no hardened sub-block, no planted fault listed), the
+record check within its bounds against the committed `runs/signoff.csv` (every figure equal), and
+8 of 8 own checks passed. `signoff run signoff/chest.toml --release` on that build then ended
+`SIGNOFF PASS chest: 29 passed` with nothing open (`runs/13_one_pass_rebuild.rst`). The figures
+below are run 13's sign-off at commit b052679; later commits change only documents.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS | setup +15.6 ps at SS, +123.5 ps at TT, +169.7 ps at FF (func) | run 12e, sign-off |
-| hold at SS, TT and FF | met | +17.1 ps (SS), +12.9 ps (TT), +7.3 ps (FF), func and shift alike | run 12e, sign-off |
-| shift mode | met | setup +4.82 ns; hold as in func | run 12e, sign-off |
-| latency, last tone to `est_last` | at most 15,000 cycles | 14,415 (four users, four symbols) | testbench run workload, run 12e sign-off |
-| cells | about 47,000 (estimate) | 62,116 at synthesis at `FFT_WIDTH` 11, the nearest width, which is the planned size (specification, Size); the locked limits keep 94,000, twice the estimate, as the size check's base; 66,906 placed with tree, repair and ECO | run 12e, sign-off |
-| outline | 1.6:1 from 53% utilization | 245.376 x 153.36 um, 37,631 um2 (the locked goal, met); 54.1% of the core less the keep-out (`make check-floorplan`) | run 12e |
-| static IR drop per rail | at most 3% | 2.26% VDD (15.8 mV), 2.12% VSS (14.9 mV), fed at the M7 array of 40 um | run 12e, sign-off |
-| power | | 68.8 mW on the workload at TT, 48.5 mW of it the macros' stated power (an estimate: typical-only macro views) | run 12e, sign-off |
-| clock tree | sign-off limits | clock slew 35.6 ps at TT against 60; port-register skew 30.3 ps against 50 | run 12e, sign-off |
-| no shapes on V7, M8, V8, M9 | none | none, and none in the keep-out (`make check-gds`); the abstract LEF passes `make check-lef` | run 12e |
-| DRC, LVS, routing | clean | DRC clean beyond the classes that stock blocks break; LVS by tracing the GDS to the cells' pins, since the kit has no LVS deck; 0 router violations | run 12e, sign-off |
-| SLVT share of cells | at most 28% | 7.3% of 66,564 cells of the final design (`scripts/check_vt_share.tcl`) | run 12e |
-| scan | eight chains, balanced | eight chains of 799 flops, shifted through in simulation of the final netlist | run 12 |
-| function | bench, coverage, mutants | 12 runs pass on RTL and on both netlists from random starts; 28 of 30 mutants and 20 of 20 in control logic caught | run 12e, sign-off |
+| clock | 1.0 GHz at SS | setup +15.6 ps at SS, +123.5 ps at TT, +169.7 ps at FF (func) | run 13, sign-off |
+| hold at SS, TT and FF | met | +17.1 ps (SS), +12.9 ps (TT), +7.3 ps (FF), func and shift alike | run 13, sign-off |
+| shift mode | met | setup +4.82 ns; hold as in func | run 13, sign-off |
+| latency, last tone to `est_last` | at most 15,000 cycles | 14,415 (four users, four symbols) | testbench run workload, run 13 sign-off |
+| cells | about 47,000 (estimate) | 62,116 at synthesis at `FFT_WIDTH` 11, the nearest width, which is the planned size (specification, Size); the locked limits keep 94,000, twice the estimate, as the size check's base; 66,906 placed with tree, repair and ECO | run 13, sign-off |
+| outline | 1.6:1 from 53% utilization | 245.376 x 153.36 um, 37,631 um2 (the locked goal, met); 54.1% of the core less the keep-out (`make check-floorplan`) | run 13 |
+| static IR drop per rail | at most 3% | 2.26% VDD (15.8 mV), 2.12% VSS (14.9 mV), fed at the M7 array of 40 um | run 13, sign-off |
+| power | | 68.8 mW on the workload at TT, 48.5 mW of it the macros' stated power (an estimate: typical-only macro views) | run 13, sign-off |
+| clock tree | sign-off limits | clock slew 35.6 ps at TT against 60; port-register skew 30.3 ps against 50 | run 13, sign-off |
+| no shapes on V7, M8, V8, M9 | none | none, and none in the keep-out (`make check-gds`); the abstract LEF passes `make check-lef` | run 13 |
+| DRC, LVS, routing | clean | DRC clean beyond the classes that stock blocks break; LVS by tracing the GDS to the cells' pins, since the kit has no LVS deck; 0 router violations | run 13, sign-off |
+| SLVT share of cells | at most 28% | 7.3% of 66,564 cells of the final design (`scripts/check_vt_share.tcl`) | run 13 |
+| scan | eight chains, balanced | eight chains of 799 flops, shifted through in simulation of the final netlist | run 13 |
+| function | bench, coverage, mutants | 12 runs pass on RTL and on both netlists from random starts; 28 of 30 mutants and 20 of 20 in control logic caught | run 13, sign-off |
 
 Closed: the specification with its size section, the interface manual with integration notes for
 the SoC top, the reference model and its cases, the RTL of every unit at full size, the testbench
@@ -62,17 +61,19 @@ registers of the cancellation's carry-save words are gone (commit fd183a3, prove
 
 Open:
 
-- One `make signoff` from an empty build folder has not gone through: run 12 took five passes on
-  one folder (DRT-1231 in the ECO's routing twice, a port-skew miss, then DRT-1231 in the last
-  stage), each fix committed and the folder resumed from the changed stage.
-- Repeatability: two clean builds of run 12 were equal byte for byte through global route, and the
-  ECO's extraction, repair, shift repair and routing stages, run twice from the same routed
-  database, wrote equal databases; the last ECO stage and the final stage were not compared.
-- Release 1.0 is not cut: it follows a signed-off one-pass clean rebuild and `--release`.
+- The commits that runs 10 to 12 name never reached the main line; their final content is
+  committed (`runs/runs.rst` says where), but passes 12a to 12d ran versions of the ECO scripts
+  that are not kept.
 - The clock-gate enables' reset terms are not reached by the four-state check; gate-level runs of
   sign-off from random starts pass, which is the only cover for them.
 - The cancellation change is proved by its constant bits and the bench at width 11; an equivalence
   check of the old and new unit timed out and is not claimed.
+- Estimates that sign-off names stay estimates: timing and power through the memory macros, whose
+  views are typical only (10% derate); DRC on 80 of the die's 400 windows; LVS by tracing metal to
+  the cells' pins, since the kit has no LVS deck.
+- Hold at FF is +7.3 ps. Flat timing at a top can read hold inside a block a few picoseconds worse
+  than the block alone, so the SoC top should time the eight instances flat at FF; this has not
+  been tried here.
 
 ## Using the repository
 
@@ -107,7 +108,8 @@ The memory macros have typical views only, used at every corner with a 10% derat
 of a path through a macro is an estimate.
 
 `NUM_CORES` (default 8) sets the threads of every stage; results repeat at a fixed thread count
-(run 12: two clean builds gave equal databases through global route).
+(run 12: two clean builds gave equal databases through global route; run 13: the ECO and final
+stages, run twice from one routed database, wrote equal databases).
 `build/` holds every result and is never committed. Make rebuilds by file dates, and
 `scripts/keep_dates.py` gives each committed file whose content a build has already seen that
 build's date, so a new checkout rebuilds only the stages whose inputs changed.
