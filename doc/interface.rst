@@ -338,16 +338,16 @@ The abstract has the pins VDD (power) and VSS (ground) with one port at each fee
 
 The static drop is limited to 3% of the supply on each rail, 18.9 mV at the slow corner's 0.63 V,
 and the drops of the block and of the SoC grid add. The block's own drop, from the feed points to
-its cells, is measured by sign-off at the typical corner's power (2.26% and 2.14% of 0.7 V in run
-9). The SoC grid, from the package to each feed point, may drop at most 18.9 mV less the block's
+its cells, is measured by sign-off at the typical corner's power (2.26% and 2.12% of 0.7 V in
+release 1.0, run 13). The SoC grid, from the package to each feed point, may drop at most 18.9 mV less the block's
 own drop:
 
-===== ==================== ================
-rail  block's own (run 9)  SoC grid at most
-===== ==================== ================
-VDD   15.8 mV              3.1 mV
-VSS   15.0 mV              3.9 mV
-===== ==================== ================
+===== ===================== ================
+rail  block's own (run 13)  SoC grid at most
+===== ===================== ================
+VDD   15.8 mV               3.1 mV
+VSS   14.9 mV               4.0 mV
+===== ===================== ================
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
