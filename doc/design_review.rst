@@ -100,6 +100,49 @@ or run that covers the finding and says whether it has run.
      - Corrected in the plan.
      - Run records 4 and 5: 4,025 hold buffers after global route in run 5; in run 4, 61 of them end at macro
        inputs, after the macros were clocked about 45 ps ahead of their registers (290 before).
+   * - R11
+     - The last estimate word of a PPDU above the limit is accepted in ``clk`` cycle A, and LATENCY_OVER is
+       set at the end of A+1. The interface manual did not say which ``clk`` cycle's value a read returns,
+       so a STATUS read accepted at the edge that ends A+1 could be checked for 0 or for 1. A read and a
+       write of one register "in the same cycle" named no edge either.
+     - moderate
+     - The interface manual (AXI4-Lite) gives one rule for every register, those of the ``clk`` domain
+       included. A read returns the values held in the ``clk`` cycle that ends at the edge accepting its
+       address, where ``s_axi_rvalid`` rises, so a read accepted at or before the edge at which a write's
+       ``s_axi_bvalid`` rises returns the old value. The STATUS section applies it to LATENCY_OVER.
+     - patched bench, see below
+   * - R12
+     - The response to a write of 1 to LATENCY_OVER comes near the comparison of a PPDU above the limit.
+       The manual said that a clear acts in exactly one ``clk`` cycle but not in which, so whether the bit
+       survives could not be predicted from the ports.
+     - moderate
+     - The interface manual (STATUS) places the clear in the ``clk`` cycle that begins at the edge at which
+       the write's ``s_axi_bvalid`` rises, and a set in that cycle wins. Collisions and ordering gives the
+       three outcomes for LATENCY_OVER, with the response at the end of cycle A, at the end of A+1 or
+       later, and at the start of A or earlier.
+     - patched bench, see below
+   * - R13
+     - ``est_ready`` is held low for about 4.3 s, so a PPDU's latency is 2^32 + 5 cycles. The manual gave
+       LAST_LATENCY no width and defined LATENCY_OVER by the latency, so a check expects the bit set at a
+       limit of 15,000, while the block reads 5 and leaves it clear.
+     - moderate
+     - None in the design. LAST_LATENCY is a 32-bit count that wraps at 2^32, like PPDU_COUNT, and the
+       comparison uses the wrapped value. The interface manual (Registers, STATUS) now says so and lists
+       the missed case as a known limitation.
+     - patched bench, see below
+   * - R14
+     - ``aresetn`` is asserted a few ``aclk`` cycles before a PPDU's comparison. The manual said that the
+       comparison uses 15,000 "if it falls after the reset reached the register", which names no edge
+       behind the two-flop synchronizer, so the limit of a comparison near the reset was undefined.
+     - moderate
+     - The interface manual (Resets) states that the register file takes its reset values at the ``aclk``
+       edge that ends the first cycle in which the port's handshake outputs are low, so LATENCY_LIMIT
+       holds 15,000 from that edge, and that a comparison uses the value held in its own cycle.
+     - patched bench, see below
+
+Rows R11 to R14 come from the review of revision 1, made by a reviewer given only the requirements and
+the changed documents. Each was answered in the documents alone, and the testbench runs that cover
+them are not yet named and have not run.
 
 Second reading of the plan
 --------------------------

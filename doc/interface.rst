@@ -148,12 +148,20 @@ s_axi_rresp      out   2      0
 ================ ===== ====== ================================================
 
 The write address and write data may arrive in either order or together. The register is written
-once both have been accepted, and the response follows. One write and one read can be outstanding at
-a time: ``s_axi_awready`` and ``s_axi_wready`` stay low while a write response waits, and
-``s_axi_arready`` stays low while read data waits. Reads and writes are independent, so a read and a
-write can complete in the same ``aclk`` cycle. When they address the same register in the same cycle,
-the read returns the value from before the write. Every ready and valid output of the port is low
-while the register file is in reset.
+in the ``aclk`` cycle after both have been accepted, and it takes the new value at the edge that
+ends that cycle, which is the edge at which ``s_axi_bvalid`` rises.
+
+A read returns the values held in the ``clk`` cycle that ends at the edge at which its address is
+accepted (``s_axi_arvalid`` and ``s_axi_arready`` high). ``s_axi_rvalid`` rises at that same edge,
+and the data is held until ``s_axi_rready`` is high. This holds for every register, including
+STATUS, PPDU_COUNT and LAST_LATENCY, which are held in the ``clk`` domain. A read whose address is
+accepted at or before the edge at which a write's ``s_axi_bvalid`` rises therefore returns the
+value from before that write, and a read accepted at a later edge returns the new value.
+
+One write and one read can be outstanding at a time: ``s_axi_awready`` and ``s_axi_wready`` stay
+low while a write response waits, and ``s_axi_arready`` stays low while read data waits. Reads and
+writes are independent, so a read and a write can complete in the same ``aclk`` cycle. Every ready
+and valid output of the port is low while the register file is in reset.
 
 Registers
 ---------
@@ -165,21 +173,27 @@ as 0.
 offset  name           access function
 ======= ============== ====== ===========================================================
 0x000   ID             RO     0x43484531
-0x004   PARAMETERS     RO     bits 3:0 ``FFT_WIDTH``
+0x004   PARAMETERS     RO     bits 3:0 ``FFT_WIDTH``, bits 7:4 revision (1)
 0x008   CONTROL        WO     bit 0 COMMIT: writing 1 copies the shadow configuration to the
                               pending configuration; reads as 0
 0x00C   TAP_WINDOW     RW     bits 8:0 window start (reset 496), bits 22:16 window length
                               (reset 64)
 0x010   SCALE_INVERSE  RW     bits 8:0 scaling schedule of the inverse transform (reset 0x1FF)
 0x014   SCALE_FORWARD  RW     bits 8:0 scaling schedule of the forward transform (reset 0x000)
-0x018   STATUS         RW1C   sticky error bits 4:0 and state bits 11:8, listed below
+0x018   STATUS         RW1C   sticky bits 5:0 and state bits 11:8, listed below
 0x01C   PPDU_COUNT     RO     PPDUs whose last estimate word has been sent, modulo 2^32
 0x020   LAST_LATENCY   RO     cycles of ``clk`` from the last tone to the last estimate word,
-                              of the latest such PPDU
+                              of the latest such PPDU, modulo 2^32
+0x024   LATENCY_LIMIT  RW     bits 15:0 latency limit in ``clk`` cycles (reset 15,000)
 ======= ============== ====== ===========================================================
 
 TAP_WINDOW, SCALE_INVERSE and SCALE_FORWARD read back the shadow configuration. A window length
 of 0 is used as 1, and a length above 64 as 64; the register still reads back the value written.
+
+LATENCY_LIMIT is held in the ``aclk`` domain and used by the core directly. Byte strobe 0 writes
+bits 7:0 and byte strobe 1 writes bits 15:8. No value is reserved. A limit of 0 makes every PPDU
+set LATENCY_OVER, because a latency is at least one cycle, and a limit of 65,535 leaves it clear
+unless a latency exceeds 65,535 cycles.
 
 STATUS
 ~~~~~~
@@ -195,6 +209,8 @@ bit name              access set by
 3   SYMBOL_INDEX      W1C    a tone's symbol differs from the symbol in progress, or is not
                              below ``N_LTF``
 4   DESC_FRAMING      W1C    a descriptor had a framing error
+5   LATENCY_OVER      W1C    a PPDU's latency, modulo 2^32 as LAST_LATENCY gives it, was
+                             above LATENCY_LIMIT
 8   CAPTURE_BUSY      RO     the despread memory holds a PPDU that its third round has not
                              finished reading
 9   ENGINE_BUSY       RO     a PPDU is in its rounds
@@ -207,17 +223,35 @@ whose symbol is at or above ``N_LTF`` is accepted and counted but not written, a
 ``tone_last`` it still ends the PPDU. Any other tone with the wrong symbol is processed with the
 symbol that it carries.
 
+A write of 1 to a W1C bit, with byte strobe 0 set, acts in exactly one ``clk`` cycle, the one that
+begins at the edge at which ``s_axi_bvalid`` rises for that write. The bit is cleared at the end of
+that cycle if it holds 1 from that edge or earlier. An event in any later cycle sets the bit again
+as usual.
+
+LAST_LATENCY takes a PPDU's latency at the end of the ``clk`` cycle in which its ``est_last`` word
+is accepted (cycle A). It is a 32-bit count that wraps at 2^32, like PPDU_COUNT. In cycle A+1 the
+core compares LAST_LATENCY with the LATENCY_LIMIT value held in that cycle, zero-extended, and sets
+LATENCY_OVER at the end of the cycle if LAST_LATENCY is greater. A latency equal to the limit
+leaves the bit clear. A STATUS read whose address is accepted at or before the edge that ends cycle
+A+1 returns LATENCY_OVER without this PPDU's result, and a read accepted at a later edge returns 1
+if the PPDU set it. If the core is in reset in cycle A+1, the comparison is dropped and the bit is
+not set.
+
+The comparison uses the wrapped count, which is a known limitation. A PPDU held up for 2^32 + 5
+cycles (about 4.3 s of ``est_ready`` low) reads 5 in LAST_LATENCY and leaves LATENCY_OVER clear at
+a limit of 15,000.
+
 Collisions and ordering
 -----------------------
 
 ================================================= ==================================================
 case                                              outcome
 ================================================= ==================================================
-write and read of one register in one ``aclk``    the read returns the value before the write
-cycle
-the core sets a sticky bit in the ``clk`` cycle   the bit stays set; a clear acts in exactly one
-in which a write of 1 clears it                   ``clk`` cycle, so an event in the cycle after it
-                                                  is kept too
+read of a register whose address is accepted      the read returns the value before the write
+at the edge at which a write of that register
+raises ``s_axi_bvalid``
+the core sets a sticky bit in the ``clk`` cycle   the bit stays set, because a set wins over the
+in which a write of 1 to it acts                  clear
 an error on either ``clk`` phase relative to      the sticky bit is set; status is held in the
 ``aclk``                                          ``clk`` domain and read as a level
 shadow registers written while a PPDU is in       no effect on any PPDU until COMMIT is written
@@ -227,6 +261,17 @@ COMMIT written while a PPDU is in flight          the PPDU keeps the configurati
                                                   first round starts after the commit
 COMMIT in the same ``clk`` cycle as a first       that PPDU latches the pending set from before the
 round start                                       commit
+LATENCY_LIMIT written in the ``clk`` cycle in     the PPDU is compared with the new limit if the
+which a PPDU's ``est_last`` word is accepted      register takes it at the edge that ends that
+                                                  cycle, and with the old limit if it takes it one
+                                                  ``clk`` cycle later
+a write of 1 to LATENCY_OVER near the             if the write's ``s_axi_bvalid`` rises at the edge
+comparison of a PPDU above the limit, whose       that ends cycle A, the clear acts in A+1 and the
+``est_last`` word is accepted in cycle A          bit stays set. If it rises at the edge that ends
+                                                  A+1 or later, the bit is cleared. If it rises at
+                                                  the edge that starts A or earlier, the write
+                                                  clears only an earlier set, and the bit is set at
+                                                  the end of A+1.
 descriptor offered while ``desc_ready`` is low    it waits; no beat is lost
 tone offered while ``tone_ready`` is low          it waits; no tone is lost
 ``est_ready`` held low                            the word and ``est_valid`` are held; the PPDU after
@@ -246,12 +291,17 @@ handshake outputs are forced low in that time.
 reset            effect
 ================ ===========================================================================
 ``rst_n`` alone  the PPDU in flight, the despread and estimate contents, the next-PPDU
-                 descriptor, the status bits and both counters are dropped. The shadow and
-                 pending configurations are kept. The first PPDU after the reset is processed
-                 normally.
-``aresetn``      the shadow and pending configurations return to their reset values, and an
-alone            AXI transaction in progress is dropped. The PPDU in flight finishes with the
-                 configuration that it latched, and the status bits and counters are kept.
+                 descriptor, the status bits and both counters are dropped, so LATENCY_OVER is
+                 cleared. The shadow and pending configurations and LATENCY_LIMIT are kept. The
+                 first PPDU after the reset is processed normally.
+``aresetn``      the shadow and pending configurations return to their reset values,
+alone            LATENCY_LIMIT returns to 15,000, and an AXI transaction in progress is
+                 dropped. The register file takes its reset values at the ``aclk`` edge
+                 that ends the first cycle in which the port's handshake outputs are low, so
+                 LATENCY_LIMIT holds 15,000 from that edge. The PPDU in flight finishes with
+                 the configuration that it latched, and its comparison uses the LATENCY_LIMIT
+                 value held in the cycle of the comparison. The status bits, LATENCY_OVER
+                 included, and the counters are kept.
 ================ ===========================================================================
 
 After either reset is released, a transfer on its ports may complete in the first cycle.
@@ -270,6 +320,26 @@ descriptor from a new one, so each source abandons what it was sending when ``rs
 A source that went on where it stopped would have its remaining tones captured as the next PPDU and
 its remaining beats read as a new header, and every later PPDU would be paired with the wrong
 descriptor until the sources were reset together.
+
+Revisions
+---------
+
+This manual and the Girasol-CHEST specification describe revision 1 of the block, which is release
+1.1. Revision 0 is release 1.0. It has no LATENCY_LIMIT register, its STATUS bit 5 and PARAMETERS
+bits 7:4 read 0, and writes to offset 0x024 and to STATUS bit 5 have no effect. No port differs
+between the revisions. The rows and paragraphs below are the only parts of this manual that are
+new in revision 1:
+
+========================= ==================================================================
+section                   new in revision 1
+========================= ==================================================================
+Registers                 row LATENCY_LIMIT, PARAMETERS bits 7:4, STATUS bit 5 in the STATUS
+                          row, and the paragraph on LATENCY_LIMIT
+STATUS                    row LATENCY_OVER, and the paragraphs on the comparison and on its
+                          known limitation
+Collisions and ordering   rows of the LATENCY_LIMIT write and of the LATENCY_OVER clear
+Resets                    LATENCY_LIMIT and LATENCY_OVER in both rows
+========================= ==================================================================
 
 Integration
 -----------

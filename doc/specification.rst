@@ -9,8 +9,8 @@ and sends the result to the detector, four users of one tone per cycle. The SoC 
 one per receive chain and segment.
 
 The block is one level, ``chest``, hardened flat on ASAP7 with the metal stack cut at M7. It runs at
-1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Ports and registers are given in the Girasol-CHEST
-interface manual.
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Ports and registers, and what revision 1 added to
+them, are given in the Girasol-CHEST interface manual.
 
 Processing of one PPDU
 ----------------------
@@ -49,10 +49,12 @@ transform engine      ``chest_fft``        radix-2^2 single-path delay feedback 
                                            both directions, start-token control
 tap truncation        ``chest_taps``       window test, tap memory, write buffer, forward-transform reads
 sequencer             ``chest_sequencer``  rounds and users, bank selection, interlocks, active
-                                           descriptor set, latched configuration
+                                           descriptor set, latched configuration, sticky status bits,
+                                           PPDU count and latency, latency limit check
 estimate read-out     ``chest_readout``    lane merge into the banks, bank ping-pong, east port with a
                                            skid buffer
-registers             ``chest_regs``       AXI4-Lite register file in the ``aclk`` domain
+registers             ``chest_regs``       AXI4-Lite register file in the ``aclk`` domain, shadow
+                                           configuration, LATENCY_LIMIT
 ===================== ==================== ==============================================================
 
 Macros and special cells are used only through wrappers: ``chest_sram_256x128``,
@@ -198,8 +200,8 @@ clock            port    period   use
 ``aclk`` is a generated clock of ``clk`` on its own port, so the paths between the domains are
 synchronous and timed at 1 ns, and no synchronizer lies between them. The register file reads
 status and counters from ``clk`` registers directly, and the core reads the pending configuration
-from ``aclk`` registers directly. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every
-clock.
+and LATENCY_LIMIT from ``aclk`` registers directly. Setup uncertainty is 30 ps and hold uncertainty
+8 ps on every clock.
 
 The SoC brings ``clk`` and ``aclk`` to their ports with at most 20 ps of skew between coincident
 rising edges, either way. The block cannot see that skew, and its timing views for the SoC top have
@@ -393,6 +395,11 @@ The margin is 3.9%, so every pipeline stage added to the engine costs three cycl
 counted. The reference model computes the schedule cycle by cycle from these figures and predicts
 each PPDU's latency; it gives 14,415 cycles for this case, as the testbench measures.
 
+The sequencer also holds every PPDU to LATENCY_LIMIT, which resets to 15,000. In the cycle after a
+PPDU's ``est_last`` word is accepted, it compares LAST_LATENCY with the limit and sets LATENCY_OVER
+if LAST_LATENCY is greater (Girasol-CHEST interface manual, STATUS). The comparison reads registers
+of both domains and is timed at 1 ns like the other paths between them.
+
 Verification
 ------------
 
@@ -401,6 +408,13 @@ in every cycle, hold ``est_ready`` high and commit each configuration before its
 (workload, users_one, users_two, window_wrap, back_to_back, full_scale and the played part of
 errors), it also requires the latency of every PPDU to equal the model's prediction exactly, so a
 schedule that is one cycle late in any round fails.
+
+For revision 1 the reference model predicts LATENCY_OVER of each PPDU from its predicted latency
+and the limit held in the cycle after its ``est_last`` word, and the PARAMETERS value with the
+revision field. Its tests take a limit equal to the latency, one below it, 0 and 65,535. The
+testbench checks the bit against the limit that each PPDU uses, including a limit written in the
+cycle of the last word and a clear that meets a set, and checks the register and both resets
+alone as the interface manual gives them.
 
 Two mutants of the mutation check survive, and no legal stimulus reaches them. Each removes the
 synchronous reset of one register whose next value depends only on registers that are reset
