@@ -172,7 +172,8 @@ unit-image: $(FLOW_DIR)/6_final.odb
 
 # the whole sign-off of the level and the project's own checks, from the
 # checkout to GDS; runs outside CI
-signoff: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift unit-image
+signoff: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift unit-image \
+		eco-sources eco-synth release-1.1
 	bash scripts/signoff.sh
 
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
@@ -328,3 +329,93 @@ check-scan-shift-fails: $(FLOW_DIR)/4_1_scan_stitch.odb
 	grep -q "^chain 6: [0-9]* of [0-9]* bits wrong" build/scan_shift/broken_chains.log
 	grep -q "^scan_shift FAIL" build/scan_shift/broken_chains.log
 	@echo "check-scan-shift-fails: both planted faults were reported"
+
+# release 1.1: a functional ECO on release 1.0's final database. The patched
+# sources go to a copy under build/eco; release 1.0's stages above read none
+# of the files below.
+ECO_DIR := build/eco
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_LOGS := $(ECO_FLOW)/logs
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_ORFS := $(ECO_FLOW)/orfs
+ECO_SOURCES := $(ECO_DIR)/sources.done
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_SOURCES): scripts/eco_sources.sh $(wildcard eco/*.patch) $(wildcard rtl/*.v) tb/chest_tb.sv design.json \
+		$(wildcard model/*.py) $(shell git ls-files tests/cases 2>/dev/null)
+	bash scripts/eco_sources.sh
+	touch $@
+
+# the patched RTL with release 1.0's synthesis settings
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+$(ECO_FLOW)/1_synth.v: $(ECO_SOURCES) $(PLATFORM_DIR)/derived flow/config.mk flow/constraints/chest_func.sdc
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	rm -rf $(ECO_ORFS)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_ORFS) \
+		VERILOG_FILES="$$(ls $(abspath $(ECO_DIR))/rtl/*.v | sort | tr '\n' ' ')" \
+		NUM_CORES=$(NUM_CORES) FFT_WIDTH=$(FFT_WIDTH) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+		synth > $(ECO_LOGS)/1_synth.log 2>&1 || (tail -30 $(ECO_LOGS)/1_synth.log; false)
+	cp $(ECO_ORFS)/results/asap7/chest/base/1_2_yosys.v $@
+	cp $(ECO_ORFS)/reports/asap7/chest/base/synth_stat.txt $(ECO_REPORTS)/1_synth_stat.txt
+	@grep -m1 -i "cells" $(ECO_REPORTS)/1_synth_stat.txt
+
+# release 1.1 layout, each stage from the one before; release 1.0's final
+# database is the start
+ECO_ENV := $(STAGE_ENV) RESULTS=$(FLOW_DIR) REPORTS=$(ECO_REPORTS) ECO_RESULTS=$(ECO_FLOW) ECO_REPORTS=$(ECO_REPORTS)
+ECO_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/libraries.tcl
+
+define eco_stage
+$(ECO_FLOW)/$(1).odb: $(2) flow/eco/$(3).tcl $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_ENV) $(4) $(OPENROAD) flow/eco/$(3).tcl > $(ECO_LOGS)/$(1).log 2>&1 || (tail -30 $(ECO_LOGS)/$(1).log; false)
+	@grep -h "^[a-z_]*: " $(ECO_LOGS)/$(1).log | tail -25
+endef
+
+$(eval $(call eco_stage,e0_synth,$(ECO_FLOW)/1_synth.v,link_synth,ECO_NETLIST=$(ECO_FLOW)/1_synth.v))
+$(eval $(call eco_stage,e1_cones,$(ECO_FLOW)/e0_synth.odb $(FLOW_DIR)/6_final.odb eco/changed_registers.txt,cones,ECO_CHANGED=eco/changed_registers.txt))
+$(eval $(call eco_stage,e2_scan,$(ECO_FLOW)/e1_cones.odb,scan))
+$(eval $(call eco_stage,e3_place,$(ECO_FLOW)/e2_scan.odb,place))
+
+# routing of the changed nets and their neighbours, again from the placed
+# database when a pin has no access point (route_attempts.sh)
+$(ECO_FLOW)/e4_route.odb: $(ECO_FLOW)/e3_place.odb $(FLOW_DIR)/6_final.odb flow/eco/route.tcl flow/scripts/routing_layers.tcl \
+		flow/scripts/neighbours.tcl flow/scripts/route_attempts.sh $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_ENV) ROUTE_BLOCKED=$(ECO_FLOW)/e4_route.blocked bash flow/scripts/route_attempts.sh \
+		$(ECO_FLOW)/e4_route.blocked $(ECO_LOGS)/e4 $(OPENROAD) flow/eco/route.tcl \
+		> $(ECO_LOGS)/e4_route.log 2>&1 || (tail -30 $(ECO_LOGS)/e4_route.log; false)
+	@cat $(ECO_LOGS)/e4_route.log; grep -h "^route: " $(ECO_LOGS)/e4_route*.log
+
+$(eval $(call eco_stage,e5_fill,$(ECO_FLOW)/e4_route.odb,fill))
+
+# timing repair on the extracted wires, buffers only (flow/eco/repair.sh)
+$(ECO_FLOW)/e6_repair.odb: $(ECO_FLOW)/e5_fill.odb flow/eco/repair.sh flow/scripts/eco_fix.tcl flow/scripts/eco_fix_route.tcl \
+		flow/scripts/eco_common.tcl flow/scripts/neighbours.tcl flow/scripts/route_attempts.sh flow/constraints/chest_func.sdc \
+		flow/constraints/chest_shift.sdc $(CORNER_SCRIPTS) flow/scripts/extract.tcl flow/scripts/routing_layers.tcl $(ECO_SCRIPTS)
+	$(ECO_ENV) ECO_LOGS=$(ECO_LOGS) OPENROAD="$(OPENROAD)" bash flow/eco/repair.sh > $(ECO_LOGS)/e6_repair.log 2>&1 \
+		|| (tail -30 $(ECO_LOGS)/e6_repair.log; false)
+	@cat $(ECO_LOGS)/e6_repair.log
+
+# the final database, netlist, DEF and parasitics under release 1.0's names,
+# so that the GDS, view and image rules serve with FLOW_DIR=$(ECO_FLOW); the
+# views of an older final go first, since that make run takes the final as
+# given (-o)
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/e6_repair.odb flow/scripts/final.tcl flow/constraints/chest_func.sdc $(CORNER_SCRIPTS) \
+		flow/scripts/extract.tcl $(ECO_SCRIPTS)
+	rm -rf $(ECO_FLOW)/views $(ECO_FLOW)/6_final.gds
+	cp $< $(ECO_FLOW)/6_4_eco_fix.odb
+	$(STAGE_ENV) RESULTS=$(ECO_FLOW) REPORTS=$(ECO_REPORTS) $(OPENROAD) flow/scripts/final.tcl > $(ECO_LOGS)/6_final.log 2>&1 \
+		|| (tail -30 $(ECO_LOGS)/6_final.log; false)
+	@cat $(ECO_REPORTS)/6_final.summary
+
+.PHONY: release-1.1 eco-views
+
+# the whole ECO, from the patched sources to its views
+release-1.1: $(ECO_FLOW)/6_final.odb eco-views
+
+eco-views: $(ECO_FLOW)/6_final.odb
+	$(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb gds views final-shift unit-image

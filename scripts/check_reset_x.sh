@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
-# four-state reset check of the RTL, or with --fault PATCH of a patched copy of rtl/
+# four-state reset check of the RTL, or with --fault PATCH of a patched copy of it
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-rtl_dir=rtl
-out=build/reset_x/rtl
+# RTL_DIR names another copy of the RTL, such as release 1.1's patched one
+rtl_dir=${RTL_DIR:-rtl}
+out=build/reset_x/$(echo "$rtl_dir" | tr / _)
 
 if [ "${1:-}" = --fault ]; then
     patch_file=$2
     out=build/reset_x/$(basename "$patch_file" .patch)
     rm -rf "$out"
     mkdir -p "$out"
-    cp -r rtl "$out/rtl"
+    cp -r "$rtl_dir" "$out/rtl"
     patch --quiet -p1 -d "$out" < "$patch_file"
     rtl_dir=$out/rtl
 fi

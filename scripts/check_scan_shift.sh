@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 odb=${ODB:-build/flow/4_1_scan_stitch.odb}
-out=build/scan_shift/$(basename "$odb" .odb)
+out=${SCAN_OUT:-build/scan_shift/$(basename "$odb" .odb)}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
 fail() {

@@ -40,6 +40,19 @@ step vt-share env ODB="$flow/6_final.odb" openroad -no_init -exit scripts/check_
 step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-lef-cases \
     check-reset-x-fails check-vt-share-fails check-scan-shift-fails
 
+# release 1.1, the ECO on release 1.0's final database, with its own
+# configuration; its new flops join the nearest chains, which may then differ
+# by as many flops as the ECO added
+eco=build/eco/flow
+eco_flops=$(grep -vc '^eco_' "$eco/e1_new_cells.txt" || true)
+step eco-signoff signoff run signoff/chest_eco.toml --out build/signoff/chest-eco ${RECORD:+--record}
+step eco-layers-and-keep-out make check-gds GDS="$eco/6_final.gds"
+step eco-abstract make check-lef LEF="$eco/views/chest.lef"
+step eco-scan-shift env ODB="$eco/6_final.odb" SCAN_OUT=build/scan_shift/eco_final SCAN_SPREAD=$((eco_flops + 1)) \
+    bash scripts/check_scan_shift.sh
+step eco-reset-x env RTL_DIR=build/eco/rtl bash scripts/check_reset_x.sh
+step eco-vt-share env ODB="$eco/6_final.odb" openroad -no_init -exit scripts/check_vt_share.tcl
+
 echo
 [ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -106,7 +106,10 @@ if {[llength $missing]} {
 set lengths [lmap result $results {lindex $result 0}]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-if {$longest - $shortest > 1} {
+# a functional ECO links its new flops into the nearest chains, and its run
+# allows that many more through SCAN_SPREAD
+set spread [expr {[info exists ::env(SCAN_SPREAD)] ? $::env(SCAN_SPREAD) : 1}]
+if {$longest - $shortest > $spread} {
     puts "trace: chains unbalanced, $shortest to $longest flops"
     lappend failures "chains unbalanced"
 }
