@@ -352,7 +352,9 @@ $(ECO_SOURCES): scripts/eco_sources.sh $(wildcard eco/*.patch) $(wildcard rtl/*.
 # the patched RTL with release 1.0's synthesis settings
 eco-synth: $(ECO_FLOW)/1_synth.v
 
-$(ECO_FLOW)/1_synth.v: $(ECO_SOURCES) $(PLATFORM_DIR)/derived flow/config.mk flow/constraints/chest_func.sdc
+$(ECO_DIR)/rtl.sha1: $(ECO_SOURCES)
+
+$(ECO_FLOW)/1_synth.v: $(ECO_DIR)/rtl.sha1 $(PLATFORM_DIR)/derived flow/config.mk flow/constraints/chest_func.sdc
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -rf $(ECO_ORFS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_ORFS) \

@@ -39,6 +39,11 @@ step model python3 -m unittest discover -v model
 step cases cases_match
 step cancel-constants make check-cancel-constants
 step function signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# release 1.1: the patched sources, the patched model's tests and the function checks of its configuration
+step eco-sources make eco-sources
+step eco-model bash -c "cd build/eco && python3 -m unittest discover -v model"
+step eco-function signoff run signoff/chest_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
+step eco-reset-x env RTL_DIR=build/eco/rtl bash scripts/check_reset_x.sh
 step flow make platform synth floorplan scan pdn place scan-stitch
 step timing make timing
 step early signoff run signoff/chest.toml --early build/flow/4_1_scan_stitch.odb --out build/signoff/ci-early

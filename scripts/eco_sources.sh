@@ -42,3 +42,11 @@ with open(path, "w") as handle:
     handle.write("\n")
 PYTHON
 echo "eco_sources: build/eco/design.json names the patched files"
+
+# synthesis follows the patched RTL's content, not the copy's dates, so that
+# a change to the bench or the model alone does not redo the layout
+digest=$(cat "$out"/rtl/*.v | sha1sum | cut -d' ' -f1)
+if [ "$(cat "$out/rtl.sha1" 2>/dev/null)" != "$digest" ]; then
+    echo "$digest" > "$out/rtl.sha1"
+    echo "eco_sources: patched RTL changed"
+fi

@@ -12,8 +12,22 @@ gds = "build/eco/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fillers and decaps give up their sites to the new cells and fill the rest again; the gates of the old read-data and clear-request cones are swept once nothing reads them; the clock tree gains the new registers as sinks"
+except = ["FILLER_*", "u_regs.latency_limit*", "u_regs.select_latency_limit*", "u_regs.status_clear_mask[5]*", "u_regs.write_low[9]*",
+    "u_regs.write_low[10]*", "u_regs.write_low[11]*", "u_regs.write_low[12]*", "u_regs.write_low[13]*", "u_regs.write_low[14]*",
+    "u_regs.write_low[15]*", "u_sequencer.latency_check*", "u_sequencer.status_sticky[5]*",
+    "_090688_", "_090689_", "_090690_", "_090691_", "_090692_", "_090693_",
+    "_090694_", "_090695_", "_090696_", "_090697_", "_090699_", "_090700_", "_090701_", "_090704_",
+    "_090705_", "_090706_", "_090707_", "_090708_", "_090709_", "_090710_", "_090712_", "_090714_",
+    "_090715_", "_090716_", "_090717_", "_090718_", "_090719_", "_090720_", "_090721_", "_090722_",
+    "_090723_", "_090724_", "_090725_", "_090726_", "_090727_", "_090728_", "_090729_", "_090730_",
+    "_090731_", "_090732_", "_090733_", "_090734_", "_090735_", "_090736_", "_090737_", "_090738_",
+    "_090739_", "_090740_", "_090741_", "_090742_", "_090743_", "_090744_", "_090745_", "_090746_",
+    "_090747_", "_090748_", "_090749_", "_090750_", "_090751_", "_090752_", "_090754_", "_090758_",
+    "_090760_", "_090762_", "_090764_", "_090765_", "_090767_", "_090768_", "_090770_", "_090771_",
+    "_113844_", "_113845_", "_113846_", "_113847_", "hold8443", "hold8444", "hold8445", "hold8446",
+    "hold8459", "hold8460", "hold8577", "hold8578", "hold8692", "hold8945", "hold9071", "hold9116",
+    "hold9203", "hold9241", "hold9322", "place4600", "place4612"]
+reason = "fillers and decaps give up their sites to the new cells and fill the rest again; the gates of the old read-data and clear-request cones, with the hold and repair buffers in front of them, are swept once nothing reads them (flow/eco/cones.tcl lists them); the clock tree gains the new registers as sinks"
 
 # the patch's own targets; the estimate is 360 cells (353 in the fan-in cones
 # of the new and changed registers of the patched synthesis, and 7 input
