@@ -380,7 +380,7 @@ endef
 $(eval $(call eco_stage,e0_synth,$(ECO_FLOW)/1_synth.v,link_synth,ECO_NETLIST=$(ECO_FLOW)/1_synth.v))
 $(eval $(call eco_stage,e1_cones,$(ECO_FLOW)/e0_synth.odb $(FLOW_DIR)/6_final.odb eco/changed_registers.txt,cones,ECO_CHANGED=eco/changed_registers.txt))
 $(eval $(call eco_stage,e2_scan,$(ECO_FLOW)/e1_cones.odb,scan))
-$(eval $(call eco_stage,e3_place,$(ECO_FLOW)/e2_scan.odb,place))
+$(eval $(call eco_stage,e3_place,$(ECO_FLOW)/e2_scan.odb flow/constraints/chest_func.sdc,place))
 
 # routing of the changed nets and their neighbours, again from the placed
 # database when a pin has no access point (route_attempts.sh)
@@ -414,10 +414,16 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/e6_repair.odb flow/scripts/final.tcl flow/c
 		|| (tail -30 $(ECO_LOGS)/6_final.log; false)
 	@cat $(ECO_REPORTS)/6_final.summary
 
-.PHONY: release-1.1 eco-views
+.PHONY: release-1.1 eco-views eco-image
 
 # the whole ECO, from the patched sources to its views
 release-1.1: $(ECO_FLOW)/6_final.odb eco-views
 
 eco-views: $(ECO_FLOW)/6_final.odb
 	$(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb gds views final-shift unit-image
+
+# release 1.1 against release 1.0: added cells red, removed ones blue
+eco-image: $(ECO_FLOW)/6_final.odb
+	openroad -python -exit flow/eco/eco_image.py $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/6_final.odb $(ECO_REPORTS)/eco_cells.png \
+		> $(ECO_LOGS)/eco_image.log 2>&1 || (tail -30 $(ECO_LOGS)/eco_image.log; false)
+	@cat $(ECO_LOGS)/eco_image.log

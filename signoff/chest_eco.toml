@@ -12,7 +12,7 @@ gds = "build/eco/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_regs.latency_limit*", "u_regs.select_latency_limit*", "u_regs.status_clear_mask[5]*", "u_regs.write_low[9]*",
+except = ["u_regs.latency_limit*", "u_regs.select_latency_limit*", "u_regs.status_clear_mask[5]*", "u_regs.write_low[9]*",
     "u_regs.write_low[10]*", "u_regs.write_low[11]*", "u_regs.write_low[12]*", "u_regs.write_low[13]*", "u_regs.write_low[14]*",
     "u_regs.write_low[15]*", "u_sequencer.latency_check*", "u_sequencer.status_sticky[5]*",
     "_090688_", "_090689_", "_090690_", "_090691_", "_090692_", "_090693_",
@@ -27,7 +27,7 @@ except = ["FILLER_*", "u_regs.latency_limit*", "u_regs.select_latency_limit*", "
     "_113844_", "_113845_", "_113846_", "_113847_", "hold8443", "hold8444", "hold8445", "hold8446",
     "hold8459", "hold8460", "hold8577", "hold8578", "hold8692", "hold8945", "hold9071", "hold9116",
     "hold9203", "hold9241", "hold9322", "place4600", "place4612"]
-reason = "fillers and decaps give up their sites to the new cells and fill the rest again; the gates of the old read-data and clear-request cones, with the hold and repair buffers in front of them, are swept once nothing reads them (flow/eco/cones.tcl lists them); the clock tree gains the new registers as sinks"
+reason = "the gates of the old read-data and clear-request cones, with the hold and repair buffers in front of them, are swept once nothing reads them (flow/eco/cones.tcl lists them); the clock tree gains the new registers as sinks"
 
 # the patch's own targets; the estimate is 360 cells (353 in the fan-in cones
 # of the new and changed registers of the patched synthesis, and 7 input
@@ -52,10 +52,6 @@ module = "chest_capture"
 reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
 
 [[mutants.keep]]
-module = "chest_carry_save"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
 module = "chest_clock_gate"
 reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
 
@@ -64,51 +60,11 @@ module = "chest_fft"
 reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
 
 [[mutants.keep]]
-module = "chest_fft_delay"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_fft_limit"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_fft_memory_port"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_fft_stage"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_fft_twiddle"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_fft_twiddle_rom"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
 module = "chest_readout"
 reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
 
 [[mutants.keep]]
 module = "chest_reset_sync"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_rf_128x64"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_rf_64x64"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_sram_256x128"
-reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
-
-[[mutants.keep]]
-module = "chest_sram_256x64"
 reason = "unchanged since release 1.0, whose configuration draws its mutants over it"
 
 [[mutants.keep]]

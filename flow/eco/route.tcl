@@ -39,7 +39,7 @@ puts "route: [llength $changed] nets changed since release 1.0, listed in e4_rou
 
 # and so do the nets of the cells beside the new ones (neighbours.tcl)
 set new_cells {}
-set channel [open $env(ECO_RESULTS)/e1_new_cells.txt]
+set channel [open $env(ECO_RESULTS)/e3_new_cells.txt]
 foreach name [split [string trim [read $channel]] \n] {
     lappend new_cells [$block findInst $name]
 }
