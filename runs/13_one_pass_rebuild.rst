@@ -112,12 +112,13 @@ kit has no antenna rules, no view is listed as rebuilt, no macro is a hardened b
 planted fault is listed for the sign-off run (the own checks plant theirs). What sign-off notes
 as estimates stays so in the release: paths and power through the four memory macro types, whose
 views are typical only; the DRC deck on 80 of the die's 400 windows; LVS by tracing the metal to
-the cells' pins, since the kit has no LVS deck. Commit b052679 is tagged ``v1.0``.
+the cells' pins, since the kit has no LVS deck. Release 1.0 is commit b052679; the repository
+holds no tag for it, so the commit names the release.
 
 The hand-off views of the release are the ones ``make views`` built in run 13 from the final
 database: ``chest.gds``, ``chest.lef`` (passed ``make check-lef``), ``chest.v``, ``chest_ss.lib``,
 ``chest_tt.lib``, ``chest_ff.lib`` (each in its own session), ``chest_*.spef`` and
-``chest_func.sdc``, ``chest_shift.sdc``. They are rebuilt from the tag, not committed. Each timing
+``chest_func.sdc``, ``chest_shift.sdc``. They are rebuilt from commit b052679, not committed. Each timing
 view holds its own corner's delays: the first clock-to-output arc in the three files starts at
 552.5 ps (SS), 408.1 ps (TT) and 326.2 ps (FF), read from the Liberty files of run 13.
 

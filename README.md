@@ -16,7 +16,7 @@ columns faint, and the keep-out hatched at the south-east corner.
 
 ## Status
 
-**Release 1.0 is commit b052679, tagged `v1.0`.** Run 13 is one `make signoff NUM_CORES=8` on a
+**Release 1.0 is commit b052679** (named by its commit; the repository holds no tag). Run 13 is one `make signoff NUM_CORES=8` on a
 fresh clone of b052679 with `build/` linked to an empty folder, run once and not resumed: 1 h 38 min
 of wall time, exit status 0, `SIGNOFF PASS chest: 29 passed` (not applicable: nothing frozen, no
 antenna rules in the kit, no rebuilt view, no hardened sub-block, no planted fault listed), the
