@@ -118,8 +118,8 @@ or run that covers the finding and says whether it has run.
      - moderate
      - The interface manual (STATUS) places the clear in the ``clk`` cycle that begins at the edge at which
        the write's ``s_axi_bvalid`` rises, and a set in that cycle wins. Collisions and ordering gives the
-       three outcomes for LATENCY_OVER, with the response at the end of cycle A, at the end of A+1 or
-       later, and at the start of A or earlier.
+       three outcomes for LATENCY_OVER, with the response at the end of cycle A+1, at the end of A+2 or
+       later, and at the end of A or earlier (cycles as corrected in R15).
      - patched bench, see below
    * - R13
      - ``est_ready`` is held low for about 4.3 s, so a PPDU's latency is 2^32 + 5 cycles. The manual gave
@@ -140,9 +140,20 @@ or run that covers the finding and says whether it has run.
        holds 15,000 from that edge, and that a comparison uses the value held in its own cycle.
      - patched bench, see below
 
+   * - R15
+     - The patched testbench, written from the documents, found every LATENCY_OVER timing one ``clk``
+       cycle later in the patched RTL than in the interface manual. The manual had LAST_LATENCY take a
+       PPDU's latency at the end of cycle A, in which the ``est_last`` word is accepted. Release 1.0 takes
+       it at the end of A+1, from a registered handshake, and revision 1 compares in the cycle after that.
+     - moderate
+     - The documents were wrong about a register that release 1.0 already had, so they were corrected and
+       the RTL was kept. The interface manual (STATUS, Collisions and ordering), the specification and the
+       reference model now put the comparison in A+2, and every cycle of R11, R12 and R14 moves with it.
+     - patched bench, see below
+
 Rows R11 to R14 come from the review of revision 1, made by a reviewer given only the requirements and
-the changed documents. Each was answered in the documents alone, and the testbench runs that cover
-them are not yet named and have not run.
+the changed documents. Each was answered in the documents alone. Row R15 comes from the first runs of
+the patched testbench.
 
 Second reading of the plan
 --------------------------

@@ -228,14 +228,14 @@ begins at the edge at which ``s_axi_bvalid`` rises for that write. The bit is cl
 that cycle if it holds 1 from that edge or earlier. An event in any later cycle sets the bit again
 as usual.
 
-LAST_LATENCY takes a PPDU's latency at the end of the ``clk`` cycle in which its ``est_last`` word
-is accepted (cycle A). It is a 32-bit count that wraps at 2^32, like PPDU_COUNT. In cycle A+1 the
-core compares LAST_LATENCY with the LATENCY_LIMIT value held in that cycle, zero-extended, and sets
-LATENCY_OVER at the end of the cycle if LAST_LATENCY is greater. A latency equal to the limit
-leaves the bit clear. A STATUS read whose address is accepted at or before the edge that ends cycle
-A+1 returns LATENCY_OVER without this PPDU's result, and a read accepted at a later edge returns 1
-if the PPDU set it. If the core is in reset in cycle A+1, the comparison is dropped and the bit is
-not set.
+A PPDU's ``est_last`` word is accepted in ``clk`` cycle A. LAST_LATENCY takes the PPDU's latency at
+the end of cycle A+1, as in revision 0. It is a 32-bit count that wraps at 2^32, like PPDU_COUNT.
+In cycle A+2 the core compares LAST_LATENCY with the LATENCY_LIMIT value held in that cycle,
+zero-extended, and sets LATENCY_OVER at the end of the cycle if LAST_LATENCY is greater. A latency
+equal to the limit leaves the bit clear. A STATUS read whose address is accepted at or before the
+edge that ends cycle A+2 returns LATENCY_OVER without this PPDU's result, and a read accepted at a
+later edge returns 1 if the PPDU set it. If the core is in reset in cycle A+1 or A+2, the
+comparison is dropped and the bit is not set.
 
 The comparison uses the wrapped count, which is a known limitation. A PPDU held up for 2^32 + 5
 cycles (about 4.3 s of ``est_ready`` low) reads 5 in LAST_LATENCY and leaves LATENCY_OVER clear at
@@ -263,15 +263,15 @@ COMMIT in the same ``clk`` cycle as a first       that PPDU latches the pending 
 round start                                       commit
 LATENCY_LIMIT written in the ``clk`` cycle in     the PPDU is compared with the new limit if the
 which a PPDU's ``est_last`` word is accepted      register takes it at the edge that ends that
-                                                  cycle, and with the old limit if it takes it one
-                                                  ``clk`` cycle later
+                                                  cycle or the next one, and with the old limit if
+                                                  it takes it two ``clk`` cycles later
 a write of 1 to LATENCY_OVER near the             if the write's ``s_axi_bvalid`` rises at the edge
-comparison of a PPDU above the limit, whose       that ends cycle A, the clear acts in A+1 and the
-``est_last`` word is accepted in cycle A          bit stays set. If it rises at the edge that ends
-                                                  A+1 or later, the bit is cleared. If it rises at
-                                                  the edge that starts A or earlier, the write
-                                                  clears only an earlier set, and the bit is set at
-                                                  the end of A+1.
+comparison of a PPDU above the limit, whose       that ends cycle A+1, the clear acts in A+2 and
+``est_last`` word is accepted in cycle A          the bit stays set. If it rises at the edge that
+                                                  ends A+2 or later, the bit is cleared. If it
+                                                  rises at the edge that ends A or earlier, the
+                                                  write clears only an earlier set, and the bit is
+                                                  set at the end of A+2.
 descriptor offered while ``desc_ready`` is low    it waits; no beat is lost
 tone offered while ``tone_ready`` is low          it waits; no tone is lost
 ``est_ready`` held low                            the word and ``est_valid`` are held; the PPDU after
@@ -474,3 +474,21 @@ The block closes hold with +7.3 ps at FF, its smallest margin (release 1.0). Hol
 read a few picoseconds worse in flat timing at the top than in the block alone, so the SoC top
 should time the instances flat at FF, from the netlist and parasitics, rather than from the timing
 models alone.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is revision 1 (Revisions), made as a functional ECO on the final layout of release 1.0.
+For the SoC top it changes the following:
+
+- No port is added, removed or changed, and the outline, pins, keep-out, feed points and obstructions
+  are those of release 1.0.
+- Every hand-off view is renewed from release 1.1's final database and replaces release 1.0's. The
+  timing models, netlist and parasitics differ where the new register and its read path were placed,
+  so the SoC top times release 1.1 from its own views.
+- Firmware finds LATENCY_LIMIT at 0x024 and LATENCY_OVER in STATUS bit 5, and tells the revisions
+  apart by PARAMETERS bits 7:4.
+
+Release 1.0 carries no spare cells. The ECO therefore places new standard cells, and removes cells
+that nothing reads any more, so it changes the base layers as well as the metal and is not a
+metal-only change. Every release 1.0 cell keeps its place.

@@ -395,7 +395,7 @@ The margin is 3.9%, so every pipeline stage added to the engine costs three cycl
 counted. The reference model computes the schedule cycle by cycle from these figures and predicts
 each PPDU's latency; it gives 14,415 cycles for this case, as the testbench measures.
 
-The sequencer also holds every PPDU to LATENCY_LIMIT, which resets to 15,000. In the cycle after a
+The sequencer also holds every PPDU to LATENCY_LIMIT, which resets to 15,000. Two cycles after a
 PPDU's ``est_last`` word is accepted, it compares LAST_LATENCY with the limit and sets LATENCY_OVER
 if LAST_LATENCY is greater (Girasol-CHEST interface manual, STATUS). The comparison reads registers
 of both domains and is timed at 1 ns like the other paths between them.
@@ -410,7 +410,7 @@ errors), it also requires the latency of every PPDU to equal the model's predict
 schedule that is one cycle late in any round fails.
 
 For revision 1 the reference model predicts LATENCY_OVER of each PPDU from its predicted latency
-and the limit held in the cycle after its ``est_last`` word, and the PARAMETERS value with the
+and the limit held in the second cycle after its ``est_last`` word, and the PARAMETERS value with the
 revision field. Its tests take a limit equal to the latency, one below it, 0 and 65,535. The
 testbench checks the bit against the limit that each PPDU uses, including a limit written in the
 cycle of the last word and a clear that meets a set, and checks the register and both resets

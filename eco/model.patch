@@ -1,12 +1,12 @@
 diff -ruN a/model/README.rst b/model/README.rst
---- a/model/README.rst	2026-12-23 15:30:57.737902483 +0000
-+++ b/model/README.rst	2026-12-23 15:40:10.771707437 +0000
+--- a/model/README.rst	2026-12-23 20:07:56.558506265 +0000
++++ b/model/README.rst	2026-12-23 20:08:54.548525383 +0000
 @@ -28,6 +28,13 @@
  replaced by the figures of the RTL. The tap write buffer is simulated cycle by cycle, and its peak
  occupancy is reported against its 16 entries.
  
 +A PPDU sets LATENCY_OVER when its predicted latency is above the LATENCY_LIMIT value held in the
-+cycle after its ``est_last`` word is accepted. ``latency_check`` takes the limit writes as the
++second cycle after its ``est_last`` word is accepted. ``latency_check`` takes the limit writes as the
 +``clk`` edges at which the register takes each value, and ``parameters`` gives the PARAMETERS value
 +with its revision field. Like ``latency.hex``, the prediction holds only for tones offered in every
 +cycle and ``est_ready`` held high. The cases assume the reset limit of 15,000. No PPDU of them is
@@ -25,8 +25,8 @@ diff -ruN a/model/README.rst b/model/README.rst
  desc.hex        descriptor beats: bit 64 ``desc_last``, bits 63:0 ``desc_data``
  tones.hex       tones: bit 47 ``tone_last``, bits 45:44 symbol, bits 40:32 index, bits 31:0 data
 diff -ruN a/model/chest_model.py b/model/chest_model.py
---- a/model/chest_model.py	2026-12-23 15:30:57.737970210 +0000
-+++ b/model/chest_model.py	2026-12-23 15:35:55.218206469 +0000
+--- a/model/chest_model.py	2026-12-23 20:07:56.558874044 +0000
++++ b/model/chest_model.py	2026-12-23 20:08:54.547526901 +0000
 @@ -12,6 +12,10 @@
  TONE_COUNT = 1 << 2
  SYMBOL_INDEX = 1 << 3
@@ -74,11 +74,11 @@ diff -ruN a/model/chest_model.py b/model/chest_model.py
 +
 +def latency_check(latency, last_word, updates=()):
 +    """last_word: clk cycle in which est_last is accepted; the comparison uses the limit held in
-+    the cycle after it."""
-+    return latency_status(latency, limit_held(last_word + 1, updates))
++    the second cycle after it."""
++    return latency_status(latency, limit_held(last_word + 2, updates))
 diff -ruN a/model/generate_cases.py b/model/generate_cases.py
---- a/model/generate_cases.py	2026-12-23 15:30:57.738015134 +0000
-+++ b/model/generate_cases.py	2026-12-23 15:36:02.048612323 +0000
+--- a/model/generate_cases.py	2026-12-23 20:07:56.559079991 +0000
++++ b/model/generate_cases.py	2026-12-23 20:07:56.568177643 +0000
 @@ -216,6 +216,10 @@
              handle.write("%0*x\n" % (digits, value))
  
@@ -114,8 +114,8 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
                  alternate=alternate, timings=timings)
  
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-23 15:30:57.738090796 +0000
-+++ b/model/test_model.py	2026-12-23 15:42:15.415599114 +0000
+--- a/model/test_model.py	2026-12-23 20:07:56.559695375 +0000
++++ b/model/test_model.py	2026-12-23 20:08:54.549415633 +0000
 @@ -4,6 +4,7 @@
  import numpy as np
  
@@ -124,7 +124,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  import schedule
  
  GRID = model.GRID
-@@ -264,5 +265,60 @@
+@@ -264,5 +265,63 @@
                  self.assertLessEqual(block.buffer_peak, schedule.PIPELINE["tap_buffer"])
  
  
@@ -159,12 +159,13 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        self.assertEqual(model.write_latency_limit(15000, 0xABCD1234, 0b1100), 15000)
 +
 +    def test_limit_taken_at_update_edge(self):
-+        # est_last accepted in cycle 1000: a write held from edge 1001, which ends that cycle,
-+        # is used, and one held from edge 1002 is not
++        # est_last accepted in cycle 1000: writes held from edges 1001 and 1002, which end that
++        # cycle and the next, are used, and one held from edge 1003 is not
 +        self.assertEqual(model.latency_check(14415, 1000, [(1001, 14414)]), model.LATENCY_OVER)
-+        self.assertEqual(model.latency_check(14415, 1000, [(1002, 14414)]), 0)
-+        self.assertEqual(model.latency_check(14415, 1000, [(990, 100), (1001, 14415)]), 0)
-+        self.assertEqual(model.latency_check(14415, 1000, [(990, 100), (1002, 14415)]), model.LATENCY_OVER)
++        self.assertEqual(model.latency_check(14415, 1000, [(1002, 14414)]), model.LATENCY_OVER)
++        self.assertEqual(model.latency_check(14415, 1000, [(1003, 14414)]), 0)
++        self.assertEqual(model.latency_check(14415, 1000, [(990, 100), (1002, 14415)]), 0)
++        self.assertEqual(model.latency_check(14415, 1000, [(990, 100), (1003, 14415)]), model.LATENCY_OVER)
 +
 +    def test_case_status(self):
 +        case = generate_cases.build("users_one", 11)
@@ -174,9 +175,11 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        first, second = case["timings"]
 +        held = [(first.last_word - 5, 6813), (second.last_word + 1, 7370)]
 +        self.assertEqual(generate_cases.latency_bits(case["timings"], held), [0, model.LATENCY_OVER])
-+        held = [(first.last_word + 1, 6812), (second.last_word + 2, 65535)]
++        held = [(first.last_word + 1, 6812), (second.last_word + 3, 65535)]
 +        self.assertEqual(generate_cases.latency_bits(case["timings"], held),
 +                         [model.LATENCY_OVER, model.LATENCY_OVER])
++        held = [(first.last_word + 1, 6812), (second.last_word + 2, 65535)]
++        self.assertEqual(generate_cases.latency_bits(case["timings"], held), [model.LATENCY_OVER, 0])
 +
 +    def test_parameters(self):
 +        self.assertEqual(model.parameters(11), 0x1B)
