@@ -414,7 +414,7 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/e6_repair.odb flow/scripts/final.tcl flow/c
 		|| (tail -30 $(ECO_LOGS)/6_final.log; false)
 	@cat $(ECO_REPORTS)/6_final.summary
 
-.PHONY: release-1.1 eco-views eco-image
+.PHONY: release-1.1 eco-views eco-image eco-bench-fails
 
 # the whole ECO, from the patched sources to its views
 release-1.1: $(ECO_FLOW)/6_final.odb eco-views
@@ -427,3 +427,7 @@ eco-image: $(ECO_FLOW)/6_final.odb
 	openroad -python -exit flow/eco/eco_image.py $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/6_final.odb $(ECO_REPORTS)/eco_cells.png \
 		> $(ECO_LOGS)/eco_image.log 2>&1 || (tail -30 $(ECO_LOGS)/eco_image.log; false)
 	@cat $(ECO_LOGS)/eco_image.log
+
+# the patched bench on planted faults of the patched RTL and on release 1.0's
+eco-bench-fails:
+	bash scripts/eco_bench_fails.sh

@@ -110,7 +110,9 @@ or run that covers the finding and says whether it has run.
        included. A read returns the values held in the ``clk`` cycle that ends at the edge accepting its
        address, where ``s_axi_rvalid`` rises, so a read accepted at or before the edge at which a write's
        ``s_axi_bvalid`` rises returns the old value. The STATUS section applies it to LATENCY_OVER.
-     - patched bench, see below
+     - Patched testbench run backpressure: a STATUS read accepted at each edge around the comparison,
+       and LAST_LATENCY read around its update; run registers: STATUS polled through a PPDU and a read
+       and write of one register at one edge. Pass.
    * - R12
      - The response to a write of 1 to LATENCY_OVER comes near the comparison of a PPDU above the limit.
        The manual said that a clear acts in exactly one ``clk`` cycle but not in which, so whether the bit
@@ -120,7 +122,8 @@ or run that covers the finding and says whether it has run.
        the write's ``s_axi_bvalid`` rises, and a set in that cycle wins. Collisions and ordering gives the
        three outcomes for LATENCY_OVER, with the response at the end of cycle A+1, at the end of A+2 or
        later, and at the end of A or earlier (cycles as corrected in R15).
-     - patched bench, see below
+     - Patched testbench run backpressure: a write of 1 to LATENCY_OVER with ``s_axi_bvalid`` rising at
+       each edge from before cycle A to after A+2; run registers: the clear and its byte strobes. Pass.
    * - R13
      - ``est_ready`` is held low for about 4.3 s, so a PPDU's latency is 2^32 + 5 cycles. The manual gave
        LAST_LATENCY no width and defined LATENCY_OVER by the latency, so a check expects the bit set at a
@@ -129,7 +132,8 @@ or run that covers the finding and says whether it has run.
      - None in the design. LAST_LATENCY is a 32-bit count that wraps at 2^32, like PPDU_COUNT, and the
        comparison uses the wrapped value. The interface manual (Registers, STATUS) now says so and lists
        the missed case as a known limitation.
-     - patched bench, see below
+     - None: the wrap takes 4.3 s of simulated time. The nearest check, in patched testbench run
+       backpressure, is a latency of 65,536 against a limit of 65,535.
    * - R14
      - ``aresetn`` is asserted a few ``aclk`` cycles before a PPDU's comparison. The manual said that the
        comparison uses 15,000 "if it falls after the reset reached the register", which names no edge
@@ -138,8 +142,8 @@ or run that covers the finding and says whether it has run.
      - The interface manual (Resets) states that the register file takes its reset values at the ``aclk``
        edge that ends the first cycle in which the port's handshake outputs are low, so LATENCY_LIMIT
        holds 15,000 from that edge, and that a comparison uses the value held in its own cycle.
-     - patched bench, see below
-
+     - Patched testbench run reset_axi: LATENCY_LIMIT returned to 15,000 by ``aresetn`` at each edge
+       around a PPDU's comparison, with the limit in force checked by LATENCY_OVER. Passes.
    * - R15
      - The patched testbench, written from the documents, found every LATENCY_OVER timing one ``clk``
        cycle later in the patched RTL than in the interface manual. The manual had LAST_LATENCY take a
@@ -149,11 +153,14 @@ or run that covers the finding and says whether it has run.
      - The documents were wrong about a register that release 1.0 already had, so they were corrected and
        the RTL was kept. The interface manual (STATUS, Collisions and ordering), the specification and the
        reference model now put the comparison in A+2, and every cycle of R11, R12 and R14 moves with it.
-     - patched bench, see below
+     - Patched testbench: every check of rows R11, R12 and R14, and the LATENCY_LIMIT writes around the
+       last word in run backpressure, pass with the corrected cycles; with the manual's first cycles the
+       runs backpressure and reset_axi failed.
 
 Rows R11 to R14 come from the review of revision 1, made by a reviewer given only the requirements and
 the changed documents. Each was answered in the documents alone. Row R15 comes from the first runs of
-the patched testbench.
+the patched testbench. The findings of R11 and R12 give the cycles as the manual stated them before
+R15.
 
 Second reading of the plan
 --------------------------

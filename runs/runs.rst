@@ -27,7 +27,7 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 11  4e11256 tree stage on run 9     tree      +10.4    0        +3.8 (FF) not run  not run 65,724 not recorded
 12b a08adb6, clean rebuild, pass b  sign-off  +15.1    0        +8.8 (FF) 0        0       66,893 8,653 (p)
 12e b53d62d, clean rebuild, pass e  sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
-13  b052679, release 1.0          sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
+13  b052679, release 1.0            sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 The commits that runs 10 to 12 name (4e11256, a08adb6, c0979d8, ac491b5, b53d62d and, for the

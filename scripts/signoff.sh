@@ -51,6 +51,7 @@ step eco-abstract make check-lef LEF="$eco/views/chest.lef"
 step eco-scan-shift env ODB="$eco/6_final.odb" SCAN_OUT=build/scan_shift/eco_final SCAN_SPREAD=$((eco_flops + 1)) \
     bash scripts/check_scan_shift.sh
 step eco-reset-x env RTL_DIR=build/eco/rtl bash scripts/check_reset_x.sh
+step eco-bench-faults bash scripts/eco_bench_fails.sh
 step eco-vt-share env ODB="$eco/6_final.odb" openroad -no_init -exit scripts/check_vt_share.tcl
 
 echo
