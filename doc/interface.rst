@@ -482,7 +482,7 @@ Release 1.1 is revision 1 (Revisions), made as a functional ECO on the final lay
 For the SoC top it changes the following:
 
 - No port is added, removed or changed, and the outline, pins, keep-out, feed points and obstructions
-  are those of release 1.0.
+  are those of release 1.0. The abstract is byte-equal to release 1.0's.
 - Every hand-off view is renewed from release 1.1's final database and replaces release 1.0's. The
   timing models, netlist and parasitics differ where the new register and its read path were placed,
   so the SoC top times release 1.1 from its own views.
@@ -491,4 +491,6 @@ For the SoC top it changes the following:
 
 Release 1.0 carries no spare cells. The ECO therefore places new standard cells, and removes cells
 that nothing reads any more, so it changes the base layers as well as the metal and is not a
-metal-only change. Every release 1.0 cell keeps its place.
+metal-only change. Every release 1.0 cell that remains keeps its place, and the 27 new flops join
+the scan chain of their nearest flop. All of them lie beside the register file, so chain 7 holds
+826 flops and the other seven hold 799 each.

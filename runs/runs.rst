@@ -28,6 +28,7 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 12b a08adb6, clean rebuild, pass b  sign-off  +15.1    0        +8.8 (FF) 0        0       66,893 8,653 (p)
 12e b53d62d, clean rebuild, pass e  sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
 13  b052679, release 1.0            sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
+14c e08c149, release 1.1 ECO        sign-off  +14.8    0        +7.0 (FF) 0        0       67,208 8,688 (p)
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 The commits that runs 10 to 12 name (4e11256, a08adb6, c0979d8, ac491b5, b53d62d and, for the
@@ -63,3 +64,5 @@ Records
   routing and the port skew took, and the two clean builds that agreed through global route.
 - ``13_one_pass_rebuild.rst``: ``make signoff`` from an empty build folder in one go, the ECO
   stages run twice from one routed database, and release 1.0.
+- ``14_release_1_1.rst``: release 1.1 as an ECO on release 1.0's final database, its estimate, the
+  three passes, the timing correction found by the patched testbench, and the ECO's sign-off.

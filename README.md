@@ -16,6 +16,52 @@ columns faint, and the keep-out hatched at the south-east corner.
 
 ## Status
 
+### Release 1.1 (open)
+
+Release 1.1 adds register LATENCY_LIMIT at 0x024, STATUS bit 5 LATENCY_OVER and the PARAMETERS
+revision field (interface manual, Revisions). It has no release commit yet.
+
+It is made as an ECO on release 1.0's final database. The
+figures below come from run 14 pass c, whose sign-off ran at commit e08c149 (later commits change
+only documents): `signoff run signoff/chest_eco.toml --record` ended `SIGNOFF PASS chest-eco: 29
+passed` (not applicable: antenna, rebuilt, levels, faults, record). The configuration includes the
+same limits as release 1.0 and freezes release 1.0's ports, pins, pin order, outline, placement and
+clock tree, with the swept cells and the added flops listed as exceptions.
+
+| target | requirement | release 1.1 | source |
+|---|---|---|---|
+| clock | 1.0 GHz at SS, setup at least +10 ps | +14.8 ps at SS, +123.6 at TT, +169.8 at FF (func); shift +4.808 ns | run 14c, sign-off |
+| hold | at least +5 ps at SS and FF, both modes | +18.8 ps (SS), +12.4 (TT), +7.0 (FF), func and shift alike | run 14c, sign-off |
+| ECO size | cells_added at most 540 (1.5 times the estimate of 360) | 393 added, 91 removed | run 14c, sign-off goals |
+| cells moved | 0 | 0 | run 14c, sign-off goals and frozen |
+| nets rerouted | recorded | 1,374 | run 14c, sign-off goals |
+| static IR drop | at most 3% a rail | 2.26% (15.8 mV), as release 1.0 | run 14c, sign-off |
+| SLVT share | at most 28% | 7.4% of 66,866 cells | run 14c, `scripts/check_vt_share.tcl` |
+| clock slew, port skew | sign-off limits | 35.6 ps at TT; 32.0 ps | run 14c, sign-off |
+| layers, keep-out, abstract | nothing above M7, nothing in the keep-out | `make check-gds` and `make check-lef` pass; the LEF is byte-equal to release 1.0's | run 14c |
+| scan shift | every chain of the ECO netlist | eight chains of 799 to 826 flops shifted through | run 14c, `scripts/check_scan_shift.sh` |
+| four-state reset | met | passes on the patched RTL | CI at e08c149 |
+| function | bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.76%; 28 of 30 mutants and 20 of 20 in control logic | run 14c, sign-off |
+| power | | 68.82 mW on the workload at TT (release 1.0: 68.80) | run 14c, sign-off |
+
+![release 1.1 against release 1.0](doc/images/eco_cells.png)
+
+Release 1.1's cells against release 1.0's, drawn by `make eco-image` from run 14c: added cells red,
+removed cells blue, fillers and decaps aside.
+
+Open for release 1.1:
+
+- `make signoff` on a fresh clone of a release 1.1 commit, with `build/` linked to an empty
+  folder, has not been run; run 14c rebuilt release 1.0 from an empty folder in a working
+  checkout, and its stages ran at the commits that `runs/14_release_1_1.rst` names.
+- `signoff run signoff/chest_eco.toml --release` has no recorded result yet.
+- The ECO stages have not been run twice from one start; run 14c's md5 sums are recorded for that.
+- CI at e08c149 passed 16 of 16 steps, but took 44 min on this session's machine, which is about
+  half as fast as the one that gave 19 min.
+- LATENCY_OVER misses a latency of 2^32 cycles or more, which wraps (interface manual, STATUS).
+
+### Release 1.0
+
 **Release 1.0 is commit b052679** (named by its commit; the repository holds no tag). Run 13 is one `make signoff NUM_CORES=8` on a
 fresh clone of b052679 with `build/` linked to an empty folder, run once and not resumed: 1 h 38 min
 of wall time, exit status 0, `SIGNOFF PASS chest: 29 passed` (not applicable: nothing frozen, no
@@ -23,7 +69,9 @@ antenna rules in the kit, no rebuilt view, no hardened sub-block, no planted fau
 record check within its bounds against the committed `runs/signoff.csv` (every figure equal), and
 8 of 8 own checks passed. `signoff run signoff/chest.toml --release` on that build then ended
 `SIGNOFF PASS chest: 29 passed` with nothing open (`runs/13_one_pass_rebuild.rst`). The figures
-below are run 13's sign-off at commit b052679; later commits change only documents.
+below are run 13's sign-off at commit b052679. Later commits leave release 1.0's build as it was:
+run 14c rebuilt it from an empty folder with every database byte-equal to run 13's, and
+`signoff run signoff/chest.toml --release` passed again (29 passed).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -84,7 +132,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 | command | result |
 |---|---|
 | `bash .ci/run` | the integration test: model tests, case check, the proof of the cancellation's constant bits, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault (about 19 minutes on this machine) |
-| `make signoff` | the level from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | the level from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; then release 1.1 (`make release-1.1`), its sign-off and the same own checks on it, with the planted faults of the patched testbench; `RECORD=1` renews `runs/signoff.csv` |
 | `make gds` | synthesis to the routed, filled, repaired and extracted GDS under `build/flow` |
 | `make views` | the hand-off views under `build/flow/views` (below) |
 | `make timing`, `make final-shift` | placed timing in both modes; shift-mode timing of the final design |
@@ -92,6 +140,10 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 | `make check-cancel-constants` | the SAT proof that the carry-save bits left out of the cancellation's registers are constant at widths 11 to 14 |
 | `python3 model/generate_cases.py` | the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants` | function sign-off |
+| `make release-1.1` | release 1.1: the patched sources under `build/eco`, their synthesis, the ECO stages on release 1.0's final database, and the final database and views under `build/eco/flow` |
+| `make eco-image` | release 1.1 against release 1.0: added cells red, removed cells blue |
+| `make eco-bench-fails` | the patched testbench on six planted faults of the patched RTL and on release 1.0's RTL, each of which it must catch |
+| `signoff run signoff/chest_eco.toml` | release 1.1's sign-off, with the same limits and a frozen table against release 1.0's final database |
 
 Hand-off views, all built by `make views` from the final database and never committed:
 
@@ -120,5 +172,7 @@ build's date, so a new checkout rebuilds only the stages whose inputs changed.
   floorplan, power grid, the schedule and the cycle budget.
 - `doc/interface.rst`: ports, registers, collisions, resets and integration notes for the SoC top.
 - `doc/design_review.rst`: findings of the plan's reviews and what covers each.
+- `eco/`: release 1.1 as patches to the RTL, testbench and reference model of release 1.0, and the
+  registers whose next state it changes.
 - `runs/runs.rst`: the table of runs and a record of each run that decided something;
   `runs/signoff.csv` holds the figures of the latest whole sign-off.
