@@ -162,3 +162,6 @@ Open and failed
   buffers of pass b.
 - LATENCY_OVER at a latency of 2^32 cycles or more (review R13) is a known limitation, and no run
   reaches it.
+- A comment in ``eco/rtl.patch`` places the comparison on the cycle after the last word, while
+  the comparison runs in the second cycle after it (interface manual, STATUS). The patched RTL's
+  content drives the ECO's synthesis and layout, so the comment waits for the next RTL change.
