@@ -152,8 +152,9 @@ Open and failed
   7829a16 and its ECO stages with the scripts of commit 0bd8459, which e08c149 leaves unchanged;
   its sign-off ran at e08c149 with only documents changed since. A ``make signoff`` on a fresh
   clone of a release 1.1 commit has not been run.
-- ``signoff run signoff/chest_eco.toml --release`` was started on pass c's build at the end of the
-  session; its result is not recorded here.
+- ``signoff run signoff/chest_eco.toml --release`` on pass c's build ended ``SIGNOFF PASS
+  chest-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, the record check
+  within bounds. It still has to pass on the build of a fresh clone.
 - The ECO stages have not yet been run twice from one start; the md5 sums above are for that
   comparison.
 - CI at e08c149 passed 16 of 16 steps in 44 min 31 s on the new machine, with the ECO's layout

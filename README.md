@@ -54,7 +54,8 @@ Open for release 1.1:
 - `make signoff` on a fresh clone of a release 1.1 commit, with `build/` linked to an empty
   folder, has not been run; run 14c rebuilt release 1.0 from an empty folder in a working
   checkout, and its stages ran at the commits that `runs/14_release_1_1.rst` names.
-- `signoff run signoff/chest_eco.toml --release` has no recorded result yet.
+- `signoff run signoff/chest_eco.toml --release` on run 14c's build ended `SIGNOFF PASS chest-eco:
+  30 passed` (record within bounds); it still has to pass on the fresh clone's build.
 - The ECO stages have not been run twice from one start; run 14c's md5 sums are recorded for that.
 - CI at e08c149 passed 16 of 16 steps, but took 44 min on this session's machine, which is about
   half as fast as the one that gave 19 min.
