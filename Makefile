@@ -171,10 +171,26 @@ unit-image: $(FLOW_DIR)/6_final.odb
 		> $(LOG_DIR)/6_final_units_image.log 2>&1 || (tail -30 $(LOG_DIR)/6_final_units_image.log; false)
 
 # the whole sign-off of the level and the project's own checks, from the
-# checkout to GDS; runs outside CI
-signoff: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift unit-image \
-		eco-sources eco-synth release-1.1
-	bash scripts/signoff.sh
+# checkout to GDS, for release 1.0 and release 1.1; runs outside CI. The two
+# parts go side by side: release 1.0's sign-off runs while the ECO is built,
+# on the cores that the ECO leaves. Each part builds its stages one after the
+# other; -k lets one part finish when the other fails, and make then fails.
+# RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars.
+NPROC := $(shell nproc)
+CHEST_SIGNOFF_CORES := $(shell n=$$(( $(NPROC) - $(NUM_CORES) - 1 )); [ $$n -ge 1 ] && echo $$n || echo 1)
+ECO_SIGNOFF_CORES := $(shell n=$$(( $(NPROC) - 1 )); [ $$n -ge 1 ] && echo $$n || echo 1)
+
+signoff:
+	$(MAKE) -j2 -k signoff-chest signoff-eco
+
+signoff-chest: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift unit-image
+	SIGNOFF_CORES=$(CHEST_SIGNOFF_CORES) bash scripts/signoff.sh chest
+
+signoff-eco: eco-sources eco-synth release-1.1
+	SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) bash scripts/signoff.sh eco
+
+.NOTPARALLEL: signoff-chest signoff-eco
+.PHONY: signoff-chest signoff-eco
 
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
 cts: $(FLOW_DIR)/4_2_cts.odb
@@ -420,7 +436,7 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/e6_repair.odb flow/scripts/final.tcl flow/c
 release-1.1: $(ECO_FLOW)/6_final.odb eco-views
 
 eco-views: $(ECO_FLOW)/6_final.odb
-	$(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb gds views final-shift unit-image
+	$(MAKE) -j1 FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb gds views final-shift unit-image
 
 # release 1.1 against release 1.0: added cells red, removed ones blue
 eco-image: $(ECO_FLOW)/6_final.odb

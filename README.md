@@ -133,7 +133,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 | command | result |
 |---|---|
 | `bash .ci/run` | the integration test: model tests, case check, the proof of the cancellation's constant bits, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault (about 19 minutes on this machine) |
-| `make signoff` | the level from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; then release 1.1 (`make release-1.1`), its sign-off and the same own checks on it, with the planted faults of the patched testbench; `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | the level from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; beside it release 1.1 (`make release-1.1`), and after it release 1.1's sign-off and the same own checks on it, with the planted faults of the patched testbench. Release 1.0's sign-off runs while the ECO is built, on the cores that the ECO leaves; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` runs both sign-offs with the release bars (`--release`) |
 | `make gds` | synthesis to the routed, filled, repaired and extracted GDS under `build/flow` |
 | `make views` | the hand-off views under `build/flow/views` (below) |
 | `make timing`, `make final-shift` | placed timing in both modes; shift-mode timing of the final design |
