@@ -26,12 +26,12 @@ c   c0979d8   6_1 to 6_4       moved the port register; the routing stage cleare
                                markers; the last stage's first round stopped with
                                ``DRT-1231`` at ``u_taps.g_entry[13].stored[24]`` D, beside
                                a new buffer, and kept about 370 markers after its retry
-d   ac491b5   6_4              with ``RECORD=1``; the first round decided 15 buffers in func   about
-                               and 2 in shift, cleared the nets of their 94 neighbours, and   13 min
-                               its routing stopped again with ``DRT-1231`` at the same pin;
-                               stopped for pass e
-e   b53d62d   6_4 to sign-off  with ``RECORD=1``; the route session stopped at the pin, the   about
-                               round started again from the written database with the nets   45 min
+d   ac491b5   6_4              with ``RECORD=1``; the first round decided 15 buffers in     about
+                               func and 2 in shift, cleared the nets of their 94            13 min
+                               neighbours, and its routing stopped again with ``DRT-1231``
+                               at the same pin; stopped for pass e
+e   b53d62d   6_4 to sign-off  with ``RECORD=1``; the route session stopped at the pin, the about
+                               round started again from the written database with the nets  45 min
                                of 43 cells within 5 um cleared and routed with 0 markers;
                                round 2 found nothing; ``SIGNOFF PASS chest: 28 passed``
 === ========= ================ ============================================================ ==========
