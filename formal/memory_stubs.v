@@ -1,0 +1,49 @@
+(* blackbox *)
+module fakeram_256x128 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [7:0]   addr_in,
+    input  wire [127:0] wd_in,
+    output wire [127:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x64 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [63:0] wd_in,
+    output wire [63:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module fakeregfile_128x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    output wire [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+endmodule
+
+(* blackbox *)
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output wire [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+endmodule
