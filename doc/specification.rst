@@ -439,3 +439,25 @@ register                       why no legal test shows the lost reset
 The run ``signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants`` caught 28 of
 the 30 mutants drawn over all modules and 20 of the 20 in control logic. These two, mutants 20 and 8
 of its draw, were the survivors.
+
+The same check on revision 1's RTL leaves two other survivors, mutants 20 and 27 of its draw.
+Mutant 27 (``clear_bits != 6'd0`` stuck at 1 in ``chest_regs``) is proved equivalent to the
+revision 1 RTL by ``make prove-survivors``. The proof is a miter of two copies of the register file
+and the sequencer with the reset synchronizers. The other units and the memories are removed, so
+their outputs become inputs shared by both copies and their inputs are compared with the scope's
+outputs. Both copies start from one arbitrary state once both resets have reached their
+synchronizers. The inputs are constrained only as the interface manual allows: ``scan_en`` and
+``scan_mode`` are 0, ``aclk`` rises on alternate ``clk`` edges in either phase, and each reset is
+held low for at least four cycles of its own clock whenever it is asserted. No handshake rule is
+assumed at any port. Every output of the scope, the AXI4-Lite read data included, is equal in every
+cycle, and the proof is unbounded (ABC signal correspondence followed by PDR) at an FFT_WIDTH of
+11. With the same term stuck at 0 the proof ends in a counterexample of 17 cycles, in which a write
+of 1 to LATENCY_OVER clears the bit in the original alone.
+
+Mutant 20 (``read_first`` stuck at 1 in ``chest_sequencer``) is not proved. Its scope must hold
+the sequencer, the cancellation, the transform engine, the tap truncation and the read-out, because
+the argument rests on the engine's 1,042 cycles from the first input of a block to its last
+output: while a user's read stream is past its first tone, no inverse block of that user can end.
+The miter of that scope (5,513 flop bits a copy) was not decided within the 600 s of ``make
+prove-read-first``, nor within 1,500 s in one longer trial, and its stuck-at-0 counterpart was not
+decided either, so mutant 20 remains a reasoned survivor.

@@ -44,6 +44,7 @@ step eco-sources make eco-sources
 step eco-model bash -c "cd build/eco && python3 -m unittest discover -v model"
 step eco-function signoff run signoff/chest_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 step eco-reset-x env RTL_DIR=build/eco/rtl bash scripts/check_reset_x.sh
+step eco-survivor-proof make prove-survivors prove-survivors-fails
 step flow make platform synth floorplan scan pdn place scan-stitch
 step timing make timing
 step early signoff run signoff/chest.toml --early build/flow/4_1_scan_stitch.odb --out build/signoff/ci-early

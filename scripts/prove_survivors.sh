@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=build/survivors
 rtl=build/eco/rtl
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(read_first_one clear_bits_one)
+[ ${#cases[@]} -gt 0 ] || cases=(clear_bits_one read_first_one)
 
 # scope of each case, given by the units that are removed from it
 removed_for() {
