@@ -148,6 +148,9 @@ four-state reset check on the patched RTL passed in CI.
 Open and failed
 ---------------
 
+Run 15 later closed the first three items below: a fresh clone of commit ac0b6ab rebuilt both
+releases byte-equal to pass c and passed both sign-offs with the release bars.
+
 - Pass c is not the fresh-clone run that releases need. Its release 1.0 stages ran at commit
   7829a16 and its ECO stages with the scripts of commit 0bd8459, which e08c149 leaves unchanged;
   its sign-off ran at e08c149 with only documents changed since. A ``make signoff`` on a fresh

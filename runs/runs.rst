@@ -66,3 +66,6 @@ Records
   stages run twice from one routed database, and release 1.0.
 - ``14_release_1_1.rst``: release 1.1 as an ECO on release 1.0's final database, its estimate, the
   three passes, the timing correction found by the patched testbench, and the ECO's sign-off.
+- ``15_release_1_1_fresh_clone.rst``: ``make signoff`` on a fresh clone of the release 1.1 commit,
+  release 1.0 and the ECO rebuilt byte-equal to run 14, both sign-offs with the release bars, and
+  release 1.1.

@@ -16,50 +16,56 @@ columns faint, and the keep-out hatched at the south-east corner.
 
 ## Status
 
-### Release 1.1 (open)
+### Release 1.1
 
 Release 1.1 adds register LATENCY_LIMIT at 0x024, STATUS bit 5 LATENCY_OVER and the PARAMETERS
-revision field (interface manual, Revisions). It has no release commit yet.
+revision field (interface manual, Revisions), made as an ECO on release 1.0's final database.
 
-It is made as an ECO on release 1.0's final database. The
-figures below come from run 14 pass c, whose sign-off ran at commit e08c149 (later commits change
-only documents): `signoff run signoff/chest_eco.toml --record` ended `SIGNOFF PASS chest-eco: 29
-passed` (not applicable: antenna, rebuilt, levels, faults, record). The configuration includes the
-same limits as release 1.0 and freezes release 1.0's ports, pins, pin order, outline, placement and
-clock tree, with the swept cells and the added flops listed as exceptions.
+**Release 1.1 is commit ac0b6ab** (named by its commit; the repository holds no tag). Run 15 is one
+`make signoff RELEASE=1 NUM_CORES=8` on a fresh clone of ac0b6ab with `build/` linked to an empty
+folder, run once and not resumed (`runs/15_release_1_1_fresh_clone.rst`). It rebuilt release 1.0
+and the ECO, every database byte-equal to run 14 pass c's, which was built in another checkout
+from the same start, so the ECO stages have been run twice with equal results. Both sign-offs ran
+with the release bars: `SIGNOFF PASS chest: 29 passed` and `SIGNOFF PASS chest-eco: 30 passed`
+(not applicable: antenna, rebuilt, levels, faults), each record check equal to the committed
+`runs/signoff.csv`, and every own check of both releases passed. The release 1.1 configuration
+includes the same limits as release 1.0 and freezes release 1.0's ports, pins, pin order, outline,
+placement and clock tree, with the swept cells and the added flops listed as exceptions. The
+figures below are run 15's, at commit ac0b6ab; later commits leave both builds as they are.
 
 | target | requirement | release 1.1 | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, setup at least +10 ps | +14.8 ps at SS, +123.6 at TT, +169.8 at FF (func); shift +4.808 ns | run 14c, sign-off |
-| hold | at least +5 ps at SS and FF, both modes | +18.8 ps (SS), +12.4 (TT), +7.0 (FF), func and shift alike | run 14c, sign-off |
-| ECO size | cells_added at most 540 (1.5 times the estimate of 360) | 393 added, 91 removed | run 14c, sign-off goals |
-| cells moved | 0 | 0 | run 14c, sign-off goals and frozen |
-| nets rerouted | recorded | 1,374 | run 14c, sign-off goals |
-| static IR drop | at most 3% a rail | 2.26% (15.8 mV), as release 1.0 | run 14c, sign-off |
-| SLVT share | at most 28% | 7.4% of 66,866 cells | run 14c, `scripts/check_vt_share.tcl` |
-| clock slew, port skew | sign-off limits | 35.6 ps at TT; 32.0 ps | run 14c, sign-off |
-| layers, keep-out, abstract | nothing above M7, nothing in the keep-out | `make check-gds` and `make check-lef` pass; the LEF is byte-equal to release 1.0's | run 14c |
-| scan shift | every chain of the ECO netlist | eight chains of 799 to 826 flops shifted through | run 14c, `scripts/check_scan_shift.sh` |
-| four-state reset | met | passes on the patched RTL | CI at e08c149 |
-| function | bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.76%; 28 of 30 mutants and 20 of 20 in control logic | run 14c, sign-off |
-| power | | 68.82 mW on the workload at TT (release 1.0: 68.80) | run 14c, sign-off |
+| clock | 1.0 GHz at SS, setup at least +10 ps | +14.8 ps at SS, +123.6 at TT, +169.8 at FF (func); shift +4.808 ns | run 15, sign-off |
+| hold | at least +5 ps at SS and FF, both modes | +18.8 ps (SS), +12.4 (TT), +7.0 (FF), func and shift alike | run 15, sign-off |
+| ECO size | cells_added at most 540 (1.5 times the estimate of 360) | 393 added, 91 removed | run 15, sign-off goals |
+| cells moved | 0 | 0 | run 15, sign-off goals and frozen |
+| nets rerouted | recorded | 1,374 | run 15, sign-off goals |
+| static IR drop | at most 3% a rail | 2.26% (15.8 mV), as release 1.0 | run 15, sign-off |
+| SLVT share | at most 28% | 7.4% of 66,866 cells | run 15, `scripts/check_vt_share.tcl` |
+| clock slew, port skew | sign-off limits | 35.6 ps at TT; 32.0 ps | run 15, sign-off |
+| layers, keep-out, abstract | nothing above M7, nothing in the keep-out | `make check-gds` and `make check-lef` pass; the LEF is byte-equal to release 1.0's | run 15 |
+| scan shift | every chain of the ECO netlist | eight chains of 799 to 826 flops shifted through | run 15, `scripts/check_scan_shift.sh` |
+| four-state reset | met | passes on the patched RTL | run 15, `scripts/check_reset_x.sh` |
+| function | bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.76%; 28 of 30 mutants and 20 of 20 in control logic; survivor 27 proved equivalent, survivor 20 undecided | run 15, sign-off; `make prove-survivors` |
+| power | | 68.82 mW on the workload at TT (release 1.0: 68.80) | run 15, sign-off |
 
 ![release 1.1 against release 1.0](doc/images/eco_cells.png)
 
-Release 1.1's cells against release 1.0's, drawn by `make eco-image` from run 14c: added cells red,
-removed cells blue, fillers and decaps aside.
+Release 1.1's cells against release 1.0's, drawn by `make eco-image` from run 14c's final
+database, which is byte-equal to run 15's: added cells red, removed cells blue, fillers and decaps
+aside.
 
-Open for release 1.1:
+Open items of release 1.1:
 
-- `make signoff` on a fresh clone of a release 1.1 commit, with `build/` linked to an empty
-  folder, has not been run; run 14c rebuilt release 1.0 from an empty folder in a working
-  checkout, and its stages ran at the commits that `runs/14_release_1_1.rst` names.
-- `signoff run signoff/chest_eco.toml --release` on run 14c's build ended `SIGNOFF PASS chest-eco:
-  30 passed` (record within bounds); it still has to pass on the fresh clone's build.
-- The ECO stages have not been run twice from one start; run 14c's md5 sums are recorded for that.
-- CI at e08c149 passed 16 of 16 steps, but took 44 min on this session's machine, which is about
-  half as fast as the one that gave 19 min.
+- Mutant 20 of the mutation check (`read_first` stuck at 1 in the sequencer) survives, reasoned
+  unobservable but not proved: `make prove-read-first` ends undecided after 600 s. Mutant 27 is
+  proved equivalent (`make prove-survivors`, in CI).
 - LATENCY_OVER misses a latency of 2^32 cycles or more, which wraps (interface manual, STATUS).
+- A comment in `eco/rtl.patch` places the latency comparison on the cycle after the last word; it
+  runs in the second cycle after it. The patched RTL drives the ECO's layout, so the comment
+  waits for the next RTL change.
+- CI took 37 min on the landing of the previous session and 44 min in a local run beside the
+  layout, on a machine about half as fast as the one that gave 19 min.
 
 ### Release 1.0
 
@@ -72,7 +78,8 @@ record check within its bounds against the committed `runs/signoff.csv` (every f
 `SIGNOFF PASS chest: 29 passed` with nothing open (`runs/13_one_pass_rebuild.rst`). The figures
 below are run 13's sign-off at commit b052679. Later commits leave release 1.0's build as it was:
 run 14c rebuilt it from an empty folder with every database byte-equal to run 13's, and
-`signoff run signoff/chest.toml --release` passed again (29 passed).
+`signoff run signoff/chest.toml --release` passed again (29 passed), as it did in run 15 at
+commit ac0b6ab.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -126,7 +133,7 @@ Open:
 
 ## Using the repository
 
-Tools: OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its slang reader, Verilator,
+Tools: OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its slang reader, SymbiYosys (`sby`) with ABC for the survivor proofs, Verilator,
 Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, and the `signoff` command, which
 is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed off.
 
@@ -134,6 +141,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 |---|---|
 | `bash .ci/run` | the integration test: model tests, case check, the proof of the cancellation's constant bits, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault (about 19 minutes on this machine) |
 | `make signoff` | the level from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; beside it release 1.1 (`make release-1.1`), and after it release 1.1's sign-off and the same own checks on it, with the planted faults of the patched testbench. Release 1.0's sign-off runs while the ECO is built, on the cores that the ECO leaves; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` runs both sign-offs with the release bars (`--release`) |
+| `make prove-survivors` | the equivalence proof of release 1.1's surviving mutant 27 against the patched RTL; `make prove-survivors-fails` shows the proof ending in a counterexample on the stuck-at-0 mutant, and `make prove-read-first` is the undecided attempt on mutant 20 |
 | `make gds` | synthesis to the routed, filled, repaired and extracted GDS under `build/flow` |
 | `make views` | the hand-off views under `build/flow/views` (below) |
 | `make timing`, `make final-shift` | placed timing in both modes; shift-mode timing of the final design |
