@@ -110,4 +110,5 @@ Open and failed
 - LATENCY_OVER at a latency of 2^32 cycles or more (review R13) is a known limitation, and no run
   reaches it.
 - The comment in ``eco/rtl.patch`` on the comparison cycle is still the old one, as run 14 says.
-- Nothing failed in this run. Run 15 did not run CI; CI at e08c149 passed 16 of 16 steps.
+- Nothing failed in this run. Run 15 did not run CI; a local run of CI on a fresh clone of
+  cef8845 passed 17 of 17 steps in 46 min 24 s.

@@ -64,8 +64,10 @@ Open items of release 1.1:
 - A comment in `eco/rtl.patch` places the latency comparison on the cycle after the last word; it
   runs in the second cycle after it. The patched RTL drives the ECO's layout, so the comment
   waits for the next RTL change.
-- CI took 37 min on the landing of the previous session and 44 min in a local run beside the
-  layout, on a machine about half as fast as the one that gave 19 min.
+- CI is not near 20 minutes on this machine, which is about half as fast as the one that gave
+  19 min: 37 min on the landing before run 15, and 46 min 24 s (17 of 17 steps passed) in a local
+  run of `.ci/run` on a fresh clone of cef8845 with an empty HOME. The flow to scan stitching is
+  24 min of it.
 
 ### Release 1.0
 
