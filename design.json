@@ -15,6 +15,7 @@
     "rtl/chest_readout.v",
     "rtl/chest_regs.v",
     "rtl/chest_reset_sync.v",
+    "rtl/chest_revision.v",
     "rtl/chest_rf_128x64.v",
     "rtl/chest_rf_64x64.v",
     "rtl/chest_sequencer.v",

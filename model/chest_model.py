@@ -12,6 +12,10 @@ ENGINE_SAT = 1 << 1
 TONE_COUNT = 1 << 2
 SYMBOL_INDEX = 1 << 3
 DESC_FRAMING = 1 << 4
+LATENCY_OVER = 1 << 5
+
+REVISION = 1
+LATENCY_LIMIT_RESET = 15000
 
 # HE-LTF mapping matrix P, IEEE Std 802.11ax-2021, clause 27.3.11.10
 # row u is the user, column n the LTF symbol
@@ -398,3 +402,37 @@ def run_case(descriptor_stream, tones, configs, width):
         results.append(PpduResult(descriptor, configs[number], estimate_words(estimate_re, estimate_im),
                                   own.bits, len(ppdu), beats))
     return results, status.bits
+
+
+def parameters(width):
+    return (REVISION << 4) | (width & 0xF)
+
+
+def write_latency_limit(limit, data, strobe):
+    for byte in range(2):
+        if (strobe >> byte) & 1:
+            mask = 0xFF << (8 * byte)
+            limit = (limit & ~mask) | (data & mask)
+    return limit
+
+
+def limit_held(cycle, updates, reset=LATENCY_LIMIT_RESET):
+    """updates: (edge, value) of LATENCY_LIMIT writes, where edge is the clk edge at which the
+    register takes the value; returns the value held in the clk cycle that starts at edge cycle."""
+    value = reset
+    for edge, new in sorted(updates, key=lambda update: update[0]):
+        if edge <= cycle:
+            value = new
+    return value
+
+
+def latency_status(latency, limit=LATENCY_LIMIT_RESET):
+    if not 0 <= limit <= 0xFFFF:
+        raise ValueError("LATENCY_LIMIT is 16 bits, not %d" % limit)
+    return LATENCY_OVER if latency > limit else 0
+
+
+def latency_check(latency, last_word, updates=()):
+    """last_word: clk cycle in which est_last is accepted; the comparison uses the limit held in
+    the second cycle after it."""
+    return latency_status(latency, limit_held(last_word + 2, updates))

@@ -216,6 +216,10 @@ def write_lines(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
+def latency_bits(timings, updates=()):
+    return [model.latency_check(timing.latency, timing.last_word, updates) for timing in timings]
+
+
 def build(name, width):
     maker, wanted = CASES[name]
     rng = np.random.default_rng(zlib.crc32(name.encode()))
@@ -234,8 +238,6 @@ def build(name, width):
             tones += ppdu.tones(allow_clip=case.get("clip", False))
 
     results, status = model.run_case(stream, tones, configs, width)
-    if status != wanted:
-        raise ValueError("%s: status %#x, wanted %#x" % (name, status, wanted))
 
     alternate = None
     if "alternate" in case:
@@ -252,6 +254,13 @@ def build(name, width):
                          start=result.config.start, length=result.config.length))
         previous = result.descriptor_beats
     timings = schedule.run_schedule(plan)
+
+    # cases assume the reset LATENCY_LIMIT
+    for result, bits in zip(results, latency_bits(timings)):
+        result.status |= bits
+        status |= bits
+    if status != wanted:
+        raise ValueError("%s: status %#x, wanted %#x" % (name, status, wanted))
     return dict(stream=stream, tones=tones, configs=configs, results=results, status=status,
                 alternate=alternate, timings=timings)
 

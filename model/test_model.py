@@ -4,6 +4,7 @@ import unittest
 import numpy as np
 
 import chest_model as model
+import generate_cases
 import schedule
 
 GRID = model.GRID
@@ -262,6 +263,64 @@ class ScheduleTest(unittest.TestCase):
             for start in range(0, GRID, 7):
                 block = schedule.run_round(0, users, start, 64)
                 self.assertLessEqual(block.buffer_peak, schedule.PIPELINE["tap_buffer"])
+
+
+
+class LatencyLimitTest(unittest.TestCase):
+    def test_limit_at_latency(self):
+        _, timing = schedule.budget(4, 4)
+        self.assertEqual(timing.latency, 14415)
+        self.assertEqual(model.latency_status(timing.latency, 14415), 0)
+        self.assertEqual(model.latency_status(timing.latency, 14414), model.LATENCY_OVER)
+        self.assertEqual(model.latency_status(timing.latency), 0)
+
+    def test_limit_zero(self):
+        self.assertEqual(model.latency_status(1, 0), model.LATENCY_OVER)
+        for users, symbols in ((1, 1), (2, 2), (3, 4), (4, 4)):
+            _, timing = schedule.budget(users, symbols)
+            self.assertEqual(model.latency_status(timing.latency, 0), model.LATENCY_OVER)
+
+    def test_limit_full(self):
+        self.assertEqual(model.latency_status(65535, 65535), 0)
+        self.assertEqual(model.latency_status(65536, 65535), model.LATENCY_OVER)
+        _, timing = schedule.budget(4, 4)
+        self.assertEqual(model.latency_status(timing.latency, 65535), 0)
+        for limit in (-1, 65536):
+            with self.assertRaises(ValueError):
+                model.latency_status(100, limit)
+
+    def test_write_strobes(self):
+        self.assertEqual(model.write_latency_limit(15000, 0xABCD1234, 0b0001), 0x3A34)
+        self.assertEqual(model.write_latency_limit(15000, 0xABCD1234, 0b0010), 0x1298)
+        self.assertEqual(model.write_latency_limit(15000, 0xABCD1234, 0b1111), 0x1234)
+        self.assertEqual(model.write_latency_limit(15000, 0xABCD1234, 0b1100), 15000)
+
+    def test_limit_taken_at_update_edge(self):
+        # est_last accepted in cycle 1000: writes held from edges 1001 and 1002, which end that
+        # cycle and the next, are used, and one held from edge 1003 is not
+        self.assertEqual(model.latency_check(14415, 1000, [(1001, 14414)]), model.LATENCY_OVER)
+        self.assertEqual(model.latency_check(14415, 1000, [(1002, 14414)]), model.LATENCY_OVER)
+        self.assertEqual(model.latency_check(14415, 1000, [(1003, 14414)]), 0)
+        self.assertEqual(model.latency_check(14415, 1000, [(990, 100), (1002, 14415)]), 0)
+        self.assertEqual(model.latency_check(14415, 1000, [(990, 100), (1003, 14415)]), model.LATENCY_OVER)
+
+    def test_case_status(self):
+        case = generate_cases.build("users_one", 11)
+        latencies = [timing.latency for timing in case["timings"]]
+        self.assertEqual(latencies, [6813, 7371])
+        self.assertEqual([result.status for result in case["results"]], [0, 0])
+        first, second = case["timings"]
+        held = [(first.last_word - 5, 6813), (second.last_word + 1, 7370)]
+        self.assertEqual(generate_cases.latency_bits(case["timings"], held), [0, model.LATENCY_OVER])
+        held = [(first.last_word + 1, 6812), (second.last_word + 3, 65535)]
+        self.assertEqual(generate_cases.latency_bits(case["timings"], held),
+                         [model.LATENCY_OVER, model.LATENCY_OVER])
+        held = [(first.last_word + 1, 6812), (second.last_word + 2, 65535)]
+        self.assertEqual(generate_cases.latency_bits(case["timings"], held), [model.LATENCY_OVER, 0])
+
+    def test_parameters(self):
+        self.assertEqual(model.parameters(11), 0x1B)
+        self.assertEqual(model.parameters(14), 0x1E)
 
 
 if __name__ == "__main__":

@@ -253,8 +253,9 @@ module chest #(
     wire [8:0]   config_scale_inverse;
     wire [8:0]   config_scale_forward;
     wire         status_clear_toggle;
-    wire [4:0]   status_clear_mask;
-    wire [4:0]   status_sticky;
+    wire [5:0]   status_clear_mask;
+    wire [5:0]   status_sticky;
+    wire [15:0]  latency_limit;
     wire [3:0]   status_state;
     wire [31:0]  ppdu_count;
     wire [31:0]  last_latency;
@@ -322,6 +323,7 @@ module chest #(
         .desc_full            (desc_full),
         .status_clear_toggle  (status_clear_toggle),
         .status_clear_mask    (status_clear_mask),
+        .latency_limit        (latency_limit),
         .status_sticky        (status_sticky),
         .status_state         (status_state),
         .ppdu_count           (ppdu_count),
@@ -392,7 +394,8 @@ module chest #(
         .config_scale_inverse (config_scale_inverse),
         .config_scale_forward (config_scale_forward),
         .status_clear_toggle  (status_clear_toggle),
-        .status_clear_mask    (status_clear_mask)
+        .status_clear_mask    (status_clear_mask),
+        .latency_limit        (latency_limit)
     );
 
 endmodule

@@ -22,7 +22,7 @@ module chest_regs #(
     input  wire        s_axi_rready,
     output wire [31:0] s_axi_rdata,
     output wire [1:0]  s_axi_rresp,
-    input  wire [4:0]  status_sticky,
+    input  wire [5:0]  status_sticky,
     input  wire [3:0]  status_state,
     input  wire [31:0] ppdu_count,
     input  wire [31:0] last_latency,
@@ -31,7 +31,8 @@ module chest_regs #(
     output reg  [8:0]  config_scale_inverse,
     output reg  [8:0]  config_scale_forward,
     output reg         status_clear_toggle,
-    output reg  [4:0]  status_clear_mask
+    output reg  [5:0]  status_clear_mask,
+    output reg  [15:0] latency_limit
 );
 
     // word addresses
@@ -44,9 +45,20 @@ module chest_regs #(
     localparam [9:0] ADDRESS_STATUS = 10'd6;
     localparam [9:0] ADDRESS_PPDU_COUNT = 10'd7;
     localparam [9:0] ADDRESS_LAST_LATENCY = 10'd8;
+    localparam [9:0] ADDRESS_LATENCY_LIMIT = 10'd9;
 
     localparam [31:0] ID_VALUE = 32'h43484531;
     localparam [3:0] WIDTH_FIELD = FFT_WIDTH[3:0];
+    localparam [15:0] LATENCY_LIMIT_RESET = 16'd15000;
+
+    // revision field, from tie cells that a change in metal alone can rewire
+    wire [3:0] revision;
+
+    chest_revision #(
+        .REVISION (4'd1)
+    ) u_revision (
+        .revision (revision)
+    );
 
     // write handshake
     reg write_address_ready;
@@ -82,7 +94,8 @@ module chest_regs #(
     reg       select_scale_inverse;
     reg       select_scale_forward;
     reg       select_status;
-    reg [8:0] write_low;
+    reg       select_latency_limit;
+    reg [15:0] write_low;
     reg [6:0] write_length;
     reg [2:0] write_strobe;
 
@@ -93,9 +106,10 @@ module chest_regs #(
             select_scale_inverse <= s_axi_awaddr[11:2] == ADDRESS_SCALE_INVERSE;
             select_scale_forward <= s_axi_awaddr[11:2] == ADDRESS_SCALE_FORWARD;
             select_status <= s_axi_awaddr[11:2] == ADDRESS_STATUS;
+            select_latency_limit <= s_axi_awaddr[11:2] == ADDRESS_LATENCY_LIMIT;
         end
         if (data_taken) begin
-            write_low <= s_axi_wdata[8:0];
+            write_low <= s_axi_wdata[15:0];
             write_length <= s_axi_wdata[22:16];
             write_strobe <= s_axi_wstrb[2:0];
         end
@@ -105,8 +119,8 @@ module chest_regs #(
     wire write_byte1 = write_now & write_strobe[1];
     wire write_byte2 = write_now & write_strobe[2];
     wire commit = write_byte0 & select_control & write_low[0];
-    wire [4:0] clear_bits = write_low[4:0];
-    wire status_clear = write_byte0 & select_status & (clear_bits != 5'd0);
+    wire [5:0] clear_bits = write_low[5:0];
+    wire status_clear = write_byte0 & select_status & (clear_bits != 6'd0);
 
     // shadow configuration
     reg [8:0] window_start;
@@ -170,11 +184,26 @@ module chest_regs #(
     always @(posedge aclk) begin
         if (!areset_n) begin
             status_clear_toggle <= 1'b0;
-            status_clear_mask <= 5'd0;
+            status_clear_mask <= 6'd0;
         end
         else if (status_clear) begin
             status_clear_toggle <= ~status_clear_toggle;
             status_clear_mask <= clear_bits;
+        end
+    end
+
+    // latency limit
+    always @(posedge aclk) begin
+        if (!areset_n) begin
+            latency_limit <= LATENCY_LIMIT_RESET;
+        end
+        else begin
+            if (write_byte0 & select_latency_limit) begin
+                latency_limit[7:0] <= write_low[7:0];
+            end
+            if (write_byte1 & select_latency_limit) begin
+                latency_limit[15:8] <= write_low[15:8];
+            end
         end
     end
 
@@ -195,13 +224,14 @@ module chest_regs #(
     always @(*) begin
         case (s_axi_araddr[11:2])
             ADDRESS_ID: read_value = ID_VALUE;
-            ADDRESS_PARAMETERS: read_value = {28'd0, WIDTH_FIELD};
+            ADDRESS_PARAMETERS: read_value = {24'd0, revision, WIDTH_FIELD};
             ADDRESS_TAP_WINDOW: read_value = {9'd0, window_length, 7'd0, window_start};
             ADDRESS_SCALE_INVERSE: read_value = {23'd0, scale_inverse};
             ADDRESS_SCALE_FORWARD: read_value = {23'd0, scale_forward};
-            ADDRESS_STATUS: read_value = {20'd0, status_state, 3'd0, status_sticky};
+            ADDRESS_STATUS: read_value = {20'd0, status_state, 2'd0, status_sticky};
             ADDRESS_PPDU_COUNT: read_value = ppdu_count;
             ADDRESS_LAST_LATENCY: read_value = last_latency;
+            ADDRESS_LATENCY_LIMIT: read_value = {16'd0, latency_limit};
             default: read_value = 32'd0;
         endcase
     end

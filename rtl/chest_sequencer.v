@@ -69,8 +69,9 @@ module chest_sequencer #(
     input  wire                 capture_busy,
     input  wire                 desc_full,
     input  wire                 status_clear_toggle,
-    input  wire [4:0]           status_clear_mask,
-    output reg  [4:0]           status_sticky,
+    input  wire [5:0]           status_clear_mask,
+    input  wire [15:0]          latency_limit,
+    output reg  [5:0]           status_sticky,
     output wire [3:0]           status_state,
     output reg  [31:0]          ppdu_count,
     output reg  [31:0]          last_latency
@@ -220,15 +221,28 @@ module chest_sequencer #(
         end
     end
 
+    // latency over the limit: the last word is accepted in cycle A, readout_last_taken
+    // and LAST_LATENCY follow at the end of A+1, and the comparison runs in A+2
+    reg  latency_check;
+    wire latency_over = latency_check & (last_latency > {16'd0, latency_limit});
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            latency_check <= 1'b0;
+        end else begin
+            latency_check <= readout_last_taken;
+        end
+    end
+
     // sticky status, cleared for one cycle per toggle, with a set in that cycle winning
     reg        toggle_seen;
-    wire [4:0] status_clear = {5{status_clear_toggle != toggle_seen}} & status_clear_mask;
-    wire [4:0] status_set = {desc_framing_error, symbol_index_error, tone_count_error, cancel_saturation | engine_saturation, despread_saturation};
+    wire [5:0] status_clear = {6{status_clear_toggle != toggle_seen}} & status_clear_mask;
+    wire [5:0] status_set = {latency_over, desc_framing_error, symbol_index_error, tone_count_error, cancel_saturation | engine_saturation, despread_saturation};
 
     always @(posedge clk) begin
         toggle_seen <= status_clear_toggle;
         if (!reset_n) begin
-            status_sticky <= 5'd0;
+            status_sticky <= 6'd0;
         end else begin
             status_sticky <= status_sticky & ~status_clear | status_set;
         end

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# RTL_DIR names another copy of the RTL, such as release 1.1's patched one
+# RTL_DIR names another copy of the RTL
 rtl_dir=${RTL_DIR:-rtl}
 out=build/reset_x/$(echo "$rtl_dir" | tr / _)
 
@@ -18,7 +18,7 @@ if [ "${1:-}" = --fault ]; then
 fi
 
 mkdir -p "$out"
-iverilog -g2012 -o "$out/bench.vvp" -s chest_reset_x_tb tb/chest_reset_x_tb.v "$rtl_dir"/*.v tb/models/*.v
+iverilog -g2012 -o "$out/bench.vvp" -s chest_reset_x_tb tb/chest_reset_x_tb.v "$rtl_dir"/*.v tb/models/*.v tb/cells/*.v
 
 # a run that stops before its verdict line is a failure too
 vvp -n "$out/bench.vvp" | tee "$out/bench.log"

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Sequential equivalence of release 1.1's patched RTL against mutants of the
-# mutation check, each in a miter of two copies of its scope. Without
-# arguments it proves the two survivors; a case name runs that case alone.
+# Sequential equivalence of the RTL against mutants of the mutation check,
+# each in a miter of two copies of its scope. Without arguments it proves the
+# two survivors; a case name runs that case alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/survivors
-rtl=build/eco/rtl
+rtl=rtl
 cases=("$@")
 [ ${#cases[@]} -gt 0 ] || cases=(clear_bits_one read_first_one)
 
@@ -22,7 +22,7 @@ removed_for() {
 prepare() {
     local rtl_dir=$1 name=$2 work=$3
     local blackboxes=""
-    local sources="$rtl_dir/*.v tb/models/ICGx1_ASAP7_75t_L.v formal/memory_stubs.v formal/chest_formal.v"
+    local sources="$rtl_dir/*.v tb/models/ICGx1_ASAP7_75t_L.v tb/cells/*.v formal/memory_stubs.v formal/chest_formal.v"
     local module
     for module in $removed; do
         blackboxes="$blackboxes --blackboxed-module $module"
@@ -62,7 +62,7 @@ for name in "${cases[@]}"; do
     work=$out/$name
     patch_file=tests/cases/survivors/$name.patch
     if ! removed=$(removed_for "$name") || [ ! -f "$patch_file" ] || [ ! -d "$rtl" ]; then
-        echo "survivor $name FAIL no case, patch or patched RTL (run make eco-sources)"
+        echo "survivor $name FAIL no case, patch or RTL"
         status=1
         continue
     fi

@@ -20,20 +20,28 @@ module chest_tb;
   localparam [11:0] STATUS = 12'h018;
   localparam [11:0] PPDU_COUNT = 12'h01C;
   localparam [11:0] LAST_LATENCY = 12'h020;
+  localparam [11:0] LATENCY_LIMIT = 12'h024;
 
   localparam [31:0] ID_VALUE = 32'h4348_4531;
   localparam [31:0] TAP_WINDOW_RESET = 32'h0040_01F0;
   localparam [31:0] SCALE_INVERSE_RESET = 32'h0000_01FF;
   localparam [31:0] SCALE_FORWARD_RESET = 32'h0000_0000;
   localparam [63:0] DEFAULT_CONFIG = 64'h0000_01FF_0040_01F0;
+  localparam [31:0] LATENCY_LIMIT_RESET = 32'd15000;
+  localparam [3:0] REVISION = 4'd1;
+  // cycle A ends at the edge that takes the est_last word. LAST_LATENCY takes the latency at the end of
+  // A+1, and LATENCY_OVER is judged and set in A+2.
+  localparam integer TAKE_CYCLE = 1;
+  localparam integer COMPARE_CYCLE = 2;
   localparam [31:0] ALL = 32'hFFFF_FFFF;
-  localparam [31:0] STICKY = 32'h0000_001F;
+  localparam [31:0] STICKY = 32'h0000_003F;
 
   localparam [4:0] DESPREAD_SAT = 5'h01;
   localparam [4:0] ENGINE_SAT = 5'h02;
   localparam [4:0] TONE_COUNT = 5'h04;
   localparam [4:0] SYMBOL_INDEX = 5'h08;
   localparam [4:0] DESC_FRAMING = 5'h10;
+  localparam [5:0] LATENCY_OVER = 6'h20;
 
   // ports
   reg          clk;
@@ -246,6 +254,18 @@ module chest_tb;
   integer ready_of_tag [0:MAX_TAGS-1];
   integer est_ready_mode;
   integer est_ready_percent;
+  integer est_release_cycle;
+  reg held_tag [0:MAX_TAGS-1];
+  integer stall_of_tag [0:MAX_TAGS-1];
+
+  // LATENCY_LIMIT and LATENCY_OVER as the bench expects them
+  reg [15:0] limit_expected;
+  reg over_expected;
+  integer axi_b_rise_cycle;
+  integer axi_b_drop_cycle;
+  integer update_lag;
+  integer clear_lag;
+  integer read_lag;
 
   // latency.hex holds only while tones are offered in every cycle, est_ready is high and each
   // configuration is committed before its PPDU starts
@@ -388,19 +408,26 @@ module chest_tb;
   always @(posedge aclk)
     axi_reset_edges <= aresetn ? 0 : axi_reset_edges + 1;
 
-  always @(negedge rst_n)
+  // rst_n drops LATENCY_OVER, aresetn restores LATENCY_LIMIT
+  always @(negedge rst_n) begin
     core_reset_mark = 1'b1;
+    over_expected = 1'b0;
+  end
 
-  always @(negedge aresetn)
+  always @(negedge aresetn) begin
     axi_reset_mark = 1'b1;
+    limit_expected = LATENCY_LIMIT_RESET;
+  end
 
-  // est_ready: 0 high, 1 random, 2 low
+  // est_ready: 0 high, 1 random, 2 low, 3 high from the edge est_release_cycle on
   always @(posedge clk) begin
     #(drive_delay);
     if (est_ready_mode == 0)
       est_ready = 1'b1;
     else if (est_ready_mode == 2)
       est_ready = 1'b0;
+    else if (est_ready_mode == 3)
+      est_ready = cycle >= est_release_cycle;
     else
       est_ready = (next_random() % 100) < est_ready_percent;
   end
@@ -437,6 +464,9 @@ module chest_tb;
 
       if (est_word != 0 && est_tag < est_tag_end && est_ready && !est_valid && !core_reset_now)
         fail("est_protocol", $sformatf("PPDU %0d: no word offered after word %0d while est_ready was high", est_tag, est_word - 1));
+
+      if (est_tag < est_tag_end && est_valid && !est_ready)
+        stall_of_tag[est_tag] = stall_of_tag[est_tag] + 1;
 
       if (previous_tone_fire && tone_ready && !core_reset_now)
         fail("tone_protocol", "tone_ready high in the cycle after an accepted tone");
@@ -543,17 +573,31 @@ module chest_tb;
     done_since_reset = done_since_reset + 1;
     if (!last_tone_seen[tag])
       fail("est_protocol", $sformatf("PPDU %0d: read-out ended without its last tone", tag));
-    $display("FIGURE ready_cycles %0d", ready);
-    if (latency_exact && tag < ppdus)
-      $display("ppdu %0d: ready_cycles %0d, model %0d", tag, ready, latency_mem[tag]);
-    else
-      $display("ppdu %0d: ready_cycles %0d", tag, ready);
-    if (ready > READY_LIMIT)
-      fail("ready_cycles", $sformatf("PPDU %0d: %0d cycles from the last tone to est_last, above %0d",
-                                     tag, ready, READY_LIMIT));
-    if (latency_exact && tag < ppdus && ready !== latency_mem[tag])
-      fail("latency", $sformatf("PPDU %0d: %0d cycles from the last tone to est_last, the schedule gives %0d",
-                                tag, ready, latency_mem[tag]));
+
+    // a read-out held back by est_ready is longer by exactly the cycles its words waited, so it gives no ready figure
+    if (held_tag[tag]) begin
+      $display("ppdu %0d: ready_cycles %0d, %0d of them with a word waiting on est_ready, model %0d plus the wait",
+               tag, ready, stall_of_tag[tag], latency_mem[source_of_tag[tag]]);
+      if (ready - stall_of_tag[tag] !== latency_mem[source_of_tag[tag]])
+        fail("latency", $sformatf("PPDU %0d: %0d cycles from the last tone to est_last with %0d of est_ready low, the schedule gives %0d plus the wait",
+                                  tag, ready, stall_of_tag[tag], latency_mem[source_of_tag[tag]]));
+    end else begin
+      $display("FIGURE ready_cycles %0d", ready);
+      if (latency_exact && tag < ppdus)
+        $display("ppdu %0d: ready_cycles %0d, model %0d", tag, ready, latency_mem[tag]);
+      else
+        $display("ppdu %0d: ready_cycles %0d", tag, ready);
+      if (ready > READY_LIMIT)
+        fail("ready_cycles", $sformatf("PPDU %0d: %0d cycles from the last tone to est_last, above %0d",
+                                       tag, ready, READY_LIMIT));
+      if (latency_exact && tag < ppdus && ready !== latency_mem[tag])
+        fail("latency", $sformatf("PPDU %0d: %0d cycles from the last tone to est_last, the schedule gives %0d",
+                                  tag, ready, latency_mem[tag]));
+    end
+
+    // LATENCY_OVER from the limit in force. Runs that move the limit close to this edge judge the bit themselves.
+    if (ready > limit_expected)
+      over_expected = 1'b1;
 
     if (compare_tag[tag]) begin
       if (accept_tag[tag] == 0 && mismatch_main[tag] != 0) begin
@@ -613,6 +657,12 @@ module chest_tb;
       axi_r_cycle = cycle + 1;
       axi_r_data = s_axi_rdata;
     end
+    // a write takes effect at the aclk edge at which bvalid rises, the edge before this sample
+    if (s_axi_bvalid && !previous_bvalid)
+      axi_b_rise_cycle = cycle - 1;
+    // a response dropped by aresetn: the register file takes its reset values at the aclk edge after this sample
+    if (previous_bvalid && !previous_b_fire && !s_axi_bvalid)
+      axi_b_drop_cycle = cycle + 1;
 
     if (checks_on) begin
       if (axi_window && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
@@ -770,6 +820,72 @@ module chest_tb;
     end
   endtask
 
+  // waits until an offered write and read complete, responses included
+  task automatic axi_complete(input bit write, input bit read);
+    reg aw_done;
+    reg w_done;
+    reg b_done;
+    reg ar_done;
+    reg r_done;
+    aw_done = !write;
+    w_done = !write;
+    b_done = !write;
+    ar_done = !read;
+    r_done = !read;
+    while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
+      next_aclk_edge();
+      if (!aw_done && axi_aw_fire) begin
+        aw_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (!w_done && axi_w_fire) begin
+        w_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (!ar_done && axi_ar_fire) begin
+        ar_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (aw_done && w_done && !b_done && axi_b_fire) begin
+        b_done = 1'b1;
+        s_axi_bready = 1'b0;
+      end
+      if (ar_done && !r_done && axi_r_fire) begin
+        r_done = 1'b1;
+        s_axi_rready = 1'b0;
+      end
+    end
+  endtask
+
+  // a read, and a write if asked, offered together with a reset release and completed after it
+  task automatic offer_first_access(input [11:0] read_address, input bit write, input [11:0] write_address,
+                                    input [31:0] write_data);
+    axi_lock();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = read_address;
+    s_axi_rready = 1'b1;
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = write_address;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = write_data;
+      s_axi_wstrb = 4'hF;
+      s_axi_bready = 1'b1;
+    end
+  endtask
+
+  task automatic finish_first_access(input bit write, input integer release_cycle, input string reset,
+                                     output [31:0] value);
+    axi_complete(write, 1'b1);
+    axi_unlock();
+    value = axi_r_data;
+    $display("%s: read offered in the first cycle after release accepted %0d cycles after the release", reset,
+             axi_ar_cycle - release_cycle);
+    if (write)
+      $display("%s: write offered in the first cycle after release accepted %0d cycles after the release", reset,
+               (axi_aw_cycle > axi_w_cycle ? axi_aw_cycle : axi_w_cycle) - release_cycle);
+  endtask
+
   task automatic axi_write(input [11:0] address, input [31:0] data);
     axi_lock();
     axi_write_raw(address, data, 4'hF, 0, 0, 0);
@@ -797,8 +913,46 @@ module chest_tb;
                             what, address, data, value, mask));
   endtask
 
-  task automatic expect_sticky(input [4:0] value, input string check, input string what);
-    expect_register(STATUS, STICKY, {27'd0, value}, check, what);
+  task automatic expect_sticky(input [5:0] value, input string check, input string what);
+    expect_register(STATUS, STICKY, {26'd0, value}, check, what);
+  endtask
+
+  // cycles from a request offered on an aclk edge to the edge at which a write takes effect or a read address
+  // is accepted
+  task automatic measure_lags;
+    integer offer;
+    axi_lock();
+    next_aclk_edge();
+    offer = cycle;
+    axi_write_raw_now(LATENCY_LIMIT, {16'd0, limit_expected});
+    update_lag = axi_b_rise_cycle - offer;
+    next_aclk_edge();
+    offer = cycle;
+    axi_write_raw_now(STATUS, 32'd0);
+    clear_lag = axi_b_rise_cycle - offer;
+    next_aclk_edge();
+    offer = cycle;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = ID;
+    s_axi_rready = 1'b1;
+    axi_complete(1'b0, 1'b1);
+    read_lag = axi_ar_cycle - offer;
+    axi_unlock();
+    $display("a write offered on an aclk edge takes effect %0d cycles later, a write of STATUS %0d, and a read address is accepted after %0d",
+             update_lag, clear_lag, read_lag);
+  endtask
+
+  task automatic write_limit(input [31:0] data, input [3:0] strobe);
+    axi_write_strobe(LATENCY_LIMIT, data, strobe);
+    if (strobe[0])
+      limit_expected[7:0] = data[7:0];
+    if (strobe[1])
+      limit_expected[15:8] = data[15:8];
+  endtask
+
+  task automatic clear_over;
+    axi_write(STATUS, {26'd0, LATENCY_OVER});
+    over_expected = 1'b0;
   endtask
 
   task automatic write_config(input [63:0] word, input bit commit);
@@ -1034,7 +1188,8 @@ module chest_tb;
   endtask
 
   task automatic check_parameters;
-    expect_register(PARAMETERS, ALL, case_width, "case", "FFT_WIDTH of the design against the case");
+    expect_register(PARAMETERS, 32'h0000_000F, case_width, "case", "FFT_WIDTH of the design against the case");
+    expect_register(PARAMETERS, 32'hFFFF_FFF0, {24'd0, REVISION, 4'd0}, "parameters", "revision field");
   endtask
 
   // every PPDU of the case compared with expect.hex
@@ -1071,11 +1226,15 @@ module chest_tb;
     axi_read(STATUS, value);
     if (value[4:0] !== sticky)
       fail("status", $sformatf("sticky bits 0x%02h at the end, expected 0x%02h", value[4:0], sticky));
+    if (value[5] !== over_expected)
+      fail("latency_over", $sformatf("LATENCY_OVER %0d at the end, expected %0d from the latencies against LATENCY_LIMIT 0x%04h",
+                                     value[5], over_expected, limit_expected));
     if (value[11:8] !== 4'd0)
       fail("status", $sformatf("state bits 0x%01h at the end of the run, expected idle", value[11:8]));
-    if (value[31:12] !== 20'd0 || value[7:5] !== 3'd0)
+    if (value[31:12] !== 20'd0 || value[7:6] !== 2'd0)
       fail("status", $sformatf("unlisted STATUS bits set: 0x%08h", value));
     expect_register(PPDU_COUNT, ALL, done_since_reset, "ppdu_count", "PPDUs completed since the core reset");
+    expect_register(LATENCY_LIMIT, ALL, {16'd0, limit_expected}, "latency_limit", "LATENCY_LIMIT at the end");
   endtask
 
   task automatic core_release;
@@ -1106,12 +1265,28 @@ module chest_tb;
     wait_cycles(2);
   endtask
 
+  // a window length of 0 is used as 1, so PPDUs of length 1 are written with 0 and keep their estimates
+  task automatic zero_window_length;
+    integer p;
+    integer changed;
+    changed = 0;
+    for (p = 0; p < ppdus; p = p + 1)
+      if (config_mem[p][22:16] == 7'd1) begin
+        config_mem[p][22:16] = 7'd0;
+        changed = changed + 1;
+      end
+    if (changed == 0)
+      fail("case", "no PPDU of the case has a window length of 1 to write as 0");
+    $display("%0d PPDUs of window length 1 written with length 0", changed);
+  endtask
+
   // the run plays every PPDU of a case, back to back
   task automatic run_play(input integer gap_percent);
     integer last;
     expect_case();
     check_parameters();
     write_config(config_mem[0], 1'b1);
+    expect_register(TAP_WINDOW, ALL, config_mem[0][31:0] & 32'h007F_01FF, "registers", "TAP_WINDOW reads back the value written");
     last_gate[0] = 1'b1;
     next_edge();
     fork
@@ -1141,6 +1316,260 @@ module chest_tb;
     join_none
     run_play(30);
     final_status(case_status);
+    latency_sweep();
+    final_status(case_status);
+  endtask
+
+  // PPDU p of the case again as PPDU tag, with est_ready low from the start of its read-out. It returns once
+  // word 0 waits.
+  task automatic replay_held(input integer p, input integer tag);
+    integer i;
+    source_of_tag[tag] = p;
+    compare_tag[tag] = 1'b1;
+    accept_tag[tag] = 0;
+    mismatch_main[tag] = 0;
+    mismatch_alt[tag] = 0;
+    ppdu_done[tag] = 1'b0;
+    held_tag[tag] = 1'b1;
+    stall_of_tag[tag] = 0;
+    est_tag_end = tag + 1;
+    est_release_cycle = 32'h7FFF_FFFF;
+    send_beats(ppdu_beat_first[p], ppdu_beat_count[p], 0);
+    for (i = ppdu_tone_first[p]; i < ppdu_tone_first[p] + ppdu_tone_count[p]; i = i + 1)
+      send_tone(tone_mem[i], tag);
+    while (!(est_tag == tag && est_valid_seen))
+      next_edge();
+  endtask
+
+  // est_ready rises so that the last of the 512 waiting words is taken at the edge last_edge
+  task automatic hold_until(input integer last_edge);
+    est_release_cycle = last_edge - 512;
+    if (est_release_cycle <= cycle)
+      fail("stimulus", $sformatf("latency_over: est_ready planned to rise at edge %0d, already past", est_release_cycle));
+  endtask
+
+  task automatic finish_held(input integer tag, input integer last_edge);
+    wait_ppdu(tag);
+    est_release_cycle = 32'h7FFF_FFFF;
+    if (est_last_cycle[tag] != last_edge)
+      fail("stimulus", $sformatf("latency_over: PPDU %0d ended at edge %0d, planned %0d", tag, est_last_cycle[tag], last_edge));
+  endtask
+
+  // reads LATENCY_OVER after the PPDU, then clears it
+  task automatic over_result(input integer tag, input bit expected, input string what, output reg seen);
+    reg [31:0] value;
+    wait_cycles(4);
+    axi_read(STATUS, value);
+    seen = value[5];
+    if (value[5:0] !== {expected, case_status[4:0]})
+      fail("latency_over", $sformatf("PPDU %0d, %s: sticky bits 0x%02h, expected 0x%02h",
+                                     tag, what, value[5:0], {expected, case_status[4:0]}));
+    clear_over();
+    expect_sticky({1'b0, case_status[4:0]}, "latency_over", "LATENCY_OVER cleared by writing 1");
+  endtask
+
+  // a latency against a limit held through the whole PPDU
+  task automatic limit_value_trial(input integer p, input integer tag, input integer limit, input integer latency);
+    integer last_edge;
+    reg seen;
+    replay_held(p, tag);
+    if (limit != limit_expected)
+      write_limit(limit, 4'hF);
+    last_edge = last_tone_cycle[tag] + latency;
+    hold_until(last_edge);
+    finish_held(tag, last_edge);
+    over_result(tag, latency > limit, $sformatf("latency %0d against LATENCY_LIMIT %0d", latency, limit), seen);
+  endtask
+
+  // LATENCY_LIMIT moves between the latency and one below it, taking effect offset cycles after the edge that
+  // takes the last word. The PPDU is judged on the new value up to an offset of COMPARE_CYCLE - 1.
+  task automatic limit_trial(input integer p, input integer tag, input integer offset, input bit raise, output reg seen);
+    integer offer;
+    integer update;
+    integer last_edge;
+    integer latency;
+    reg [15:0] old_limit;
+    reg [15:0] new_limit;
+    replay_held(p, tag);
+    axi_lock();
+    next_aclk_edge();
+    offer = cycle + 600;
+    update = offer + update_lag;
+    last_edge = update - offset;
+    latency = last_edge - last_tone_cycle[tag];
+    old_limit = raise ? latency - 1 : latency;
+    new_limit = raise ? latency : latency - 1;
+    axi_write_raw_now(LATENCY_LIMIT, old_limit);
+    hold_until(last_edge);
+    wait_until_cycle(offer);
+    axi_write_raw_now(LATENCY_LIMIT, new_limit);
+    axi_unlock();
+    if (axi_b_rise_cycle != update)
+      fail("stimulus", $sformatf("latency_over: LATENCY_LIMIT write took effect at edge %0d, planned %0d", axi_b_rise_cycle, update));
+    finish_held(tag, last_edge);
+    limit_expected = new_limit;
+    over_result(tag, latency > ((offset <= COMPARE_CYCLE - 1) ? new_limit : old_limit),
+                $sformatf("LATENCY_LIMIT %0d to %0d, effective %0d cycles after the last word", old_limit, new_limit, offset), seen);
+  endtask
+
+  // a clear of LATENCY_OVER acting offset cycles after the cycle that takes the last word, under a limit of 0.
+  // The set in the comparison cycle wins over a clear in the same cycle.
+  task automatic clear_trial(input integer p, input integer tag, input integer offset, output reg seen);
+    integer offer;
+    integer update;
+    integer last_edge;
+    replay_held(p, tag);
+    axi_lock();
+    next_aclk_edge();
+    offer = cycle + 600;
+    update = offer + clear_lag;
+    last_edge = update - offset;
+    axi_write_raw_now(LATENCY_LIMIT, 32'd0);
+    limit_expected = 16'd0;
+    hold_until(last_edge);
+    wait_until_cycle(offer);
+    axi_write_raw_now(STATUS, {26'd0, LATENCY_OVER});
+    axi_unlock();
+    if (axi_b_rise_cycle != update)
+      fail("stimulus", $sformatf("latency_over: STATUS clear took effect at edge %0d, planned %0d", axi_b_rise_cycle, update));
+    finish_held(tag, last_edge);
+    over_result(tag, offset <= COMPARE_CYCLE - 1, $sformatf("clear effective %0d cycles after the last word", offset), seen);
+  endtask
+
+  // a STATUS read whose address is accepted offset cycles after the edge that takes the last word, under a limit
+  // of 0. Up to the edge that ends the cycle of the comparison, the read misses the PPDU's result.
+  task automatic read_trial(input integer p, input integer tag, input integer offset, output reg seen);
+    integer offer;
+    integer accept;
+    integer last_edge;
+    reg expected;
+    reg after;
+    replay_held(p, tag);
+    if (limit_expected != 16'd0)
+      write_limit(32'd0, 4'hF);
+    axi_lock();
+    next_aclk_edge();
+    offer = cycle + 600;
+    accept = offer + read_lag;
+    last_edge = accept - offset;
+    hold_until(last_edge);
+    wait_until_cycle(offer);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = STATUS;
+    s_axi_rready = 1'b1;
+    axi_complete(1'b0, 1'b1);
+    axi_unlock();
+    if (axi_ar_cycle != accept)
+      fail("stimulus", $sformatf("latency_over: STATUS read accepted at edge %0d, planned %0d", axi_ar_cycle, accept));
+    seen = axi_r_data[5];
+    expected = offset > COMPARE_CYCLE;
+    if (seen !== expected)
+      fail("latency_over", $sformatf("PPDU %0d: STATUS read accepted %0d cycles after the last word returned LATENCY_OVER %0d, expected %0d",
+                                     tag, offset, seen, expected));
+    finish_held(tag, last_edge);
+    over_result(tag, 1'b1, "after a timed read", after);
+  endtask
+
+  // a LAST_LATENCY read whose address is accepted offset cycles after the edge that takes the last word. The
+  // register takes the latency at the edge that ends TAKE_CYCLE, so a read accepted at or before it returns the
+  // previous PPDU's.
+  task automatic last_latency_trial(input integer p, input integer tag, input integer offset);
+    integer offer;
+    integer accept;
+    integer last_edge;
+    integer latency;
+    reg [31:0] expected;
+    reg after;
+    replay_held(p, tag);
+    axi_lock();
+    next_aclk_edge();
+    offer = cycle + 600;
+    accept = offer + read_lag;
+    last_edge = accept - offset;
+    latency = last_edge - last_tone_cycle[tag];
+    expected = (offset > TAKE_CYCLE) ? latency : ready_of_tag[tag - 1];
+    hold_until(last_edge);
+    wait_until_cycle(offer);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = LAST_LATENCY;
+    s_axi_rready = 1'b1;
+    axi_complete(1'b0, 1'b1);
+    axi_unlock();
+    if (axi_ar_cycle != accept)
+      fail("stimulus", $sformatf("latency_over: LAST_LATENCY read accepted at edge %0d, planned %0d", axi_ar_cycle, accept));
+    if (axi_r_data !== expected)
+      fail("last_latency", $sformatf("PPDU %0d: LAST_LATENCY read accepted %0d cycles after the last word returned %0d, expected %0d",
+                                     tag, offset, axi_r_data, expected));
+    finish_held(tag, last_edge);
+    over_result(tag, latency > limit_expected, "after a timed LAST_LATENCY read", after);
+  endtask
+
+  // the first PPDU of the case again and again, with its read-out held so that its latency and last word fall
+  // where each trial needs them. Alone in the block, it keeps the latency that the schedule gives it.
+  task automatic latency_sweep;
+    integer p;
+    integer tag;
+    integer offset;
+    reg seen;
+    string pattern;
+    p = 0;
+    tag = ppdus;
+    write_config(config_mem[p], 1'b1);
+    est_ready_mode = 3;
+    est_release_cycle = 32'h7FFF_FFFF;
+    expect_register(LATENCY_LIMIT, ALL, LATENCY_LIMIT_RESET, "latency_over", "LATENCY_LIMIT reset value before the trials");
+
+    // the reset limit, equalled and passed by one
+    limit_value_trial(p, tag, LATENCY_LIMIT_RESET, LATENCY_LIMIT_RESET);
+    limit_value_trial(p, tag + 1, LATENCY_LIMIT_RESET, LATENCY_LIMIT_RESET + 1);
+    tag = tag + 2;
+
+    // the largest limit, against the wider LAST_LATENCY
+    limit_value_trial(p, tag, 65535, 65535);
+    limit_value_trial(p, tag + 1, 65535, 65536);
+    tag = tag + 2;
+
+    measure_lags();
+
+    pattern = "";
+    for (offset = -1; offset <= 3; offset = offset + 1) begin
+      limit_trial(p, tag, offset, 1'b0, seen);
+      pattern = {pattern, seen ? "1" : "0"};
+      tag = tag + 1;
+    end
+    $display("latency_over: LATENCY_LIMIT lowered to the latency less 1, effective -1..3 cycles from the last word: %s", pattern);
+
+    pattern = "";
+    for (offset = 0; offset <= 3; offset = offset + 1) begin
+      limit_trial(p, tag, offset, 1'b1, seen);
+      pattern = {pattern, seen ? "1" : "0"};
+      tag = tag + 1;
+    end
+    $display("latency_over: LATENCY_LIMIT raised to the latency, effective 0..3 cycles from the last word: %s", pattern);
+
+    pattern = "";
+    for (offset = -1; offset <= 3; offset = offset + 1) begin
+      clear_trial(p, tag, offset, seen);
+      pattern = {pattern, seen ? "1" : "0"};
+      tag = tag + 1;
+    end
+    $display("latency_over: LATENCY_OVER after a clear effective -1..3 cycles from the last word: %s", pattern);
+
+    pattern = "";
+    for (offset = 1; offset <= 4; offset = offset + 1) begin
+      read_trial(p, tag, offset, seen);
+      pattern = {pattern, seen ? "1" : "0"};
+      tag = tag + 1;
+    end
+    $display("latency_over: STATUS read with its address accepted 1..4 cycles after the last word: %s", pattern);
+
+    for (offset = 0; offset <= 3; offset = offset + 1) begin
+      last_latency_trial(p, tag, offset);
+      tag = tag + 1;
+    end
+
+    write_limit(LATENCY_LIMIT_RESET, 4'hF);
+    est_ready_mode = 0;
   endtask
 
   // rst_n alone: in descriptor traffic, in tone traffic and during a read-out
@@ -1156,6 +1585,7 @@ module chest_tb;
     expect_case();
     check_parameters();
     write_config(config_mem[0], 1'b1);
+    write_limit(32'd4000, 4'hF);
     last_gate[0] = 1'b1;
     fork
       config_writer(1, 2);
@@ -1170,6 +1600,7 @@ module chest_tb;
     while (beats_total < 3)
       next_edge();
     core_reset_hold(8);
+    offer_first_access(LATENCY_LIMIT, 1'b0, 12'd0, 32'd0);
     core_release();
     beats_before = beats_total;
     release_cycle = cycle;
@@ -1177,14 +1608,23 @@ module chest_tb;
       desc_thread(0, 2, 0);
       tone_thread(0, 2, 0);
     join_none
-    while (beats_total == beats_before)
-      next_edge();
-    $display("reset_core: first beat after release accepted %0d cycles after rst_n rose", last_beat_cycle - release_cycle);
+    fork
+      finish_first_access(1'b0, release_cycle, "reset_core", value);
+      begin
+        while (beats_total == beats_before)
+          next_edge();
+        $display("reset_core: first beat after release accepted %0d cycles after rst_n rose", last_beat_cycle - release_cycle);
+      end
+    join
+    if (value !== {16'd0, limit_expected})
+      fail("reset_core", $sformatf("LATENCY_LIMIT read in the first cycle after rst_n: 0x%08h, expected 0x%08h kept",
+                                   value, limit_expected));
 
     // in the tones of the first PPDU
     while (tones_of_tag[0] < 300)
       next_edge();
     core_reset_hold(8);
+    offer_first_access(STATUS, 1'b1, LATENCY_LIMIT, latency_mem[0] - 1);
     core_release();
     beats_before = beats_total;
     release_cycle = cycle;
@@ -1192,18 +1632,29 @@ module chest_tb;
       desc_thread(0, 2, 0);
       tone_thread(0, 2, 0);
     join_none
-    while (beats_total == beats_before)
-      next_edge();
-    $display("reset_core: first beat after release accepted %0d cycles after rst_n rose", last_beat_cycle - release_cycle);
+    fork
+      finish_first_access(1'b1, release_cycle, "reset_core", value);
+      begin
+        while (beats_total == beats_before)
+          next_edge();
+        $display("reset_core: first beat after release accepted %0d cycles after rst_n rose", last_beat_cycle - release_cycle);
+      end
+    join
+    limit_expected = latency_mem[0] - 1;
+    if (value[5:0] !== 6'd0)
+      fail("reset_core", $sformatf("sticky bits 0x%02h read in the first cycle after rst_n, expected 0", value[5:0]));
+    expect_register(LATENCY_LIMIT, ALL, {16'd0, limit_expected}, "reset_core", "LATENCY_LIMIT written in the first cycle after rst_n");
 
     // during the read-out of the second PPDU, with the third one committed
     while (!(est_tag == 1 && est_word >= 120) && est_tag < 2)
       next_edge();
     while (!last_gate[2])
       next_edge();
+    if (!over_expected)
+      fail("stimulus", "reset_core: PPDU 0 did not reach LATENCY_LIMIT, so LATENCY_OVER is not set before the reset");
     axi_read(STATUS, value);
-    if (value[4:0] !== DESC_FRAMING)
-      fail("reset_core", $sformatf("sticky bits 0x%02h before the reset, expected 0x%02h", value[4:0], DESC_FRAMING));
+    if (value[5:0] !== (LATENCY_OVER | DESC_FRAMING))
+      fail("reset_core", $sformatf("sticky bits 0x%02h before the reset, expected 0x%02h", value[5:0], LATENCY_OVER | DESC_FRAMING));
     while (!(est_tag == 1 && est_word >= 200) && est_tag < 2)
       next_edge();
     // the reset must also drop the descriptor held for the next PPDU
@@ -1215,10 +1666,15 @@ module chest_tb;
       fail("stimulus", "reset_core: the read-out of the second PPDU was not running at the reset");
     words_before = est_word;
     core_reset_hold(8);
+    offer_first_access(STATUS, 1'b1, LATENCY_LIMIT, latency_mem[2]);
     core_release();
     est_tag = 2;
     est_word = 0;
     mismatch_main[2] = 0;
+    finish_first_access(1'b1, cycle, "reset_core", value);
+    limit_expected = latency_mem[2];
+    if (value[5:0] !== 6'd0)
+      fail("reset_core", $sformatf("sticky bits 0x%02h read in the first cycle after rst_n, expected LATENCY_OVER and the others dropped", value[5:0]));
     axi_read(STATUS, value);
     if (value[11] !== 1'b0)
       fail("reset_core", "DESC_FULL still set after rst_n; the held descriptor was not dropped");
@@ -1237,6 +1693,7 @@ module chest_tb;
     expect_sticky(5'd0, "reset_core", "sticky bits dropped by rst_n");
     expect_register(PPDU_COUNT, ALL, 32'd0, "reset_core", "PPDU counter dropped by rst_n");
     expect_register(LAST_LATENCY, ALL, 32'd0, "reset_core", "latency dropped by rst_n");
+    expect_register(LATENCY_LIMIT, ALL, {16'd0, limit_expected}, "reset_core", "LATENCY_LIMIT written in the first cycle after rst_n");
     while (beats_total == beats_before)
       next_edge();
     $display("reset_core: first beat after release accepted %0d cycles after rst_n rose", last_beat_cycle - release_cycle);
@@ -1248,6 +1705,7 @@ module chest_tb;
     if (est_tag != 2 || est_word != 0 || ppdu_done[2])
       fail("stimulus", "reset_core: PPDU 2 was not in its rounds at the reset");
     core_reset_hold(8);
+    offer_first_access(LATENCY_LIMIT, 1'b0, 12'd0, 32'd0);
     core_release();
     est_tag = 2;
     est_word = 0;
@@ -1259,14 +1717,112 @@ module chest_tb;
       desc_thread(2, -1, 0);
       tone_thread(2, 2, 0);
     join_none
-    while (beats_total == beats_before)
-      next_edge();
-    $display("reset_core: first beat after release accepted %0d cycles after rst_n rose", last_beat_cycle - release_cycle);
+    fork
+      finish_first_access(1'b0, release_cycle, "reset_core", value);
+      begin
+        while (beats_total == beats_before)
+          next_edge();
+        $display("reset_core: first beat after release accepted %0d cycles after rst_n rose", last_beat_cycle - release_cycle);
+      end
+    join
+    if (value !== {16'd0, limit_expected})
+      fail("reset_core", $sformatf("LATENCY_LIMIT read in the first cycle after rst_n: 0x%08h, expected 0x%08h kept",
+                                   value, limit_expected));
     wait_ppdu(2);
     final_status(case_status);
+
+    reset_compare_sweep(0, ppdus);
+    final_status(5'd0);
   endtask
 
-  // aresetn alone, twice: during a PPDU's rounds with a read waiting, then with a write response waiting
+  // rst_n asserted after edge assert_cycle; returns at the edge that ends the first cycle in which desc_ready
+  // is low, which is the first cycle in which the core is in reset
+  task automatic core_reset_at(input integer assert_cycle, output integer reached);
+    wait_until_cycle(assert_cycle);
+    if (cycle != assert_cycle)
+      fail("stimulus", $sformatf("reset_compare: rst_n planned after edge %0d, asserted after %0d", assert_cycle, cycle));
+    if (!desc_ready_seen)
+      fail("stimulus", "reset_compare: desc_ready already low when rst_n was asserted");
+    rst_n = 1'b0;
+    core_epoch = core_epoch + 1;
+    do
+      next_edge();
+    while (desc_ready_seen && cycle < assert_cycle + 16);
+    reached = cycle;
+  endtask
+
+  task automatic core_reset_end;
+    wait_cycles(8);
+    core_release();
+    core_epoch = core_epoch + 1;
+    over_expected = 1'b0;
+  endtask
+
+  // a held PPDU under LATENCY_LIMIT 0, with the core first in reset in cycle A+offset
+  task automatic reset_compare_trial(input integer p, input integer tag, input integer offset, input integer lag);
+    integer last_edge;
+    integer reached;
+    reg [31:0] value;
+    replay_held(p, tag);
+    last_edge = cycle + 600;
+    hold_until(last_edge);
+    core_reset_at(last_edge + offset - lag, reached);
+    if (reached != last_edge + offset)
+      fail("stimulus", $sformatf("reset_compare: core first in reset in the cycle ending at edge %0d, planned %0d",
+                                 reached, last_edge + offset));
+    wait_ppdu(tag);
+    if (est_last_cycle[tag] != last_edge)
+      fail("stimulus", $sformatf("reset_compare: PPDU %0d ended at edge %0d, planned %0d", tag, est_last_cycle[tag], last_edge));
+    est_release_cycle = 32'h7FFF_FFFF;
+    core_reset_end();
+    wait_cycles(4);
+    axi_read(STATUS, value);
+    if (value[5:0] !== 6'd0)
+      fail("reset_compare", $sformatf("PPDU %0d above LATENCY_LIMIT 0, core in reset from cycle A+%0d: sticky bits 0x%02h after the release, expected 0 with the comparison dropped",
+                                      tag, offset, value[5:0]));
+    expect_register(LAST_LATENCY, ALL, 32'd0, "reset_compare", "latency dropped by rst_n");
+    expect_register(PPDU_COUNT, ALL, 32'd0, "reset_compare", "PPDU counter dropped by rst_n");
+  endtask
+
+  task automatic reset_compare_sweep(input integer p, input integer first_tag);
+    integer reached;
+    integer start;
+    integer lag;
+    integer offset;
+    integer tag;
+    reg [31:0] value;
+    write_config(config_mem[p], 1'b1);
+    write_limit(32'd0, 4'hF);
+
+    // the lag from rst_n to the core, seen at desc_ready while the next-PPDU set is empty
+    start = cycle + 2;
+    core_reset_at(start, reached);
+    lag = reached - start;
+    core_reset_end();
+    $display("reset_compare: rst_n asserted after edge %0d puts the core in reset in the cycle ending at edge %0d", start, reached);
+
+    est_ready_mode = 3;
+    est_release_cycle = 32'h7FFF_FFFF;
+    tag = first_tag;
+    for (offset = 1; offset <= COMPARE_CYCLE; offset = offset + 1) begin
+      reset_compare_trial(p, tag, offset, lag);
+      tag = tag + 1;
+    end
+
+    // the next PPDU is compared as usual
+    replay_held(p, tag);
+    hold_until(cycle + 600);
+    wait_ppdu(tag);
+    est_release_cycle = 32'h7FFF_FFFF;
+    wait_cycles(4);
+    axi_read(STATUS, value);
+    if (value[5] !== 1'b1)
+      fail("reset_compare", $sformatf("PPDU %0d after the resets, above LATENCY_LIMIT 0: LATENCY_OVER %0d, expected 1", tag, value[5]));
+    est_ready_mode = 0;
+  endtask
+
+  // aresetn alone, three times: during a PPDU's rounds with a read waiting, then with a write response waiting,
+  // then in a read-out with a read waiting
   task automatic run_reset_axi;
     reg [31:0] value;
     integer release_cycle;
@@ -1320,24 +1876,25 @@ module chest_tb;
       next_aclk_edge();
     aresetn = 1'b1;
     release_cycle = cycle;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
+    // PPDU 0 ends under the limit written here
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = LATENCY_LIMIT;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = latency_mem[0] - 1;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = TAP_WINDOW;
     s_axi_rready = 1'b1;
-    do
-      next_aclk_edge();
-    while (!axi_ar_fire);
-    s_axi_arvalid = 1'b0;
-    while (!axi_r_fire)
-      next_aclk_edge();
-    s_axi_rready = 1'b0;
+    axi_complete(1'b1, 1'b1);
     $display("reset_axi: read in the first cycle after release accepted %0d cycles after aresetn rose",
              axi_ar_cycle - release_cycle);
+    $display("reset_axi: write in the first cycle after release accepted %0d cycles after aresetn rose",
+             (axi_aw_cycle > axi_w_cycle ? axi_aw_cycle : axi_w_cycle) - release_cycle);
     if (axi_r_data !== TAP_WINDOW_RESET)
       fail("reset_axi", $sformatf("first read after aresetn: TAP_WINDOW 0x%08h, expected 0x%08h", axi_r_data, TAP_WINDOW_RESET));
     axi_unlock();
+    limit_expected = latency_mem[0] - 1;
 
     expect_register(SCALE_INVERSE, ALL, SCALE_INVERSE_RESET, "reset_axi", "register back to its reset value");
     expect_register(SCALE_FORWARD, ALL, SCALE_FORWARD_RESET, "reset_axi", "register back to its reset value");
@@ -1345,6 +1902,7 @@ module chest_tb;
     expect_register(ID, ALL, ID_VALUE, "reset_axi", "identification after aresetn");
     expect_sticky(DESC_FRAMING, "reset_axi", "sticky bits kept through aresetn");
     expect_register(PPDU_COUNT, ALL, 32'd0, "reset_axi", "PPDU counter kept through aresetn");
+    expect_register(LATENCY_LIMIT, ALL, {16'd0, limit_expected}, "reset_axi", "LATENCY_LIMIT written in the first cycle after aresetn");
     // PPDU 1 latches the pending set, which the reset has restored
     last_gate[1] = 1'b1;
 
@@ -1384,31 +1942,173 @@ module chest_tb;
     next_edge();
     aresetn = 1'b1;
     release_cycle = cycle;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = STATUS;
+    s_axi_rready = 1'b1;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = TAP_WINDOW;
     s_axi_wvalid = 1'b1;
     s_axi_wdata = 32'h0010_0010;
     s_axi_wstrb = 4'hF;
     s_axi_bready = 1'b1;
-    axi_wait_offered(1'b1, 1'b1, 1'b0);
+    axi_complete(1'b1, 1'b1);
     $display("reset_axi: write in the first cycle after release accepted %0d cycles after aresetn rose",
              (axi_aw_cycle > axi_w_cycle ? axi_aw_cycle : axi_w_cycle) - release_cycle);
-    while (!axi_b_fire)
-      next_aclk_edge();
-    s_axi_bready = 1'b0;
+    $display("reset_axi: read in the first cycle after release accepted %0d cycles after aresetn rose",
+             axi_ar_cycle - release_cycle);
     axi_unlock();
+    if (!over_expected)
+      fail("stimulus", "reset_axi: PPDU 0 did not set LATENCY_OVER before the second reset");
+    if (axi_r_data[5:0] !== (LATENCY_OVER | DESC_FRAMING))
+      fail("reset_axi", $sformatf("sticky bits 0x%02h read in the first cycle after aresetn, expected 0x%02h kept",
+                                  axi_r_data[5:0], LATENCY_OVER | DESC_FRAMING));
 
     expect_register(TAP_WINDOW, ALL, 32'h0010_0010, "reset_axi", "write in the first cycle after aresetn");
     expect_register(SCALE_FORWARD, ALL, SCALE_FORWARD_RESET, "reset_axi", "write offered during aresetn must not land");
     expect_register(SCALE_INVERSE, ALL, SCALE_INVERSE_RESET, "reset_axi", "register back to its reset value");
-    expect_sticky(DESC_FRAMING, "reset_axi", "sticky bits kept through aresetn");
+    expect_register(LATENCY_LIMIT, ALL, LATENCY_LIMIT_RESET, "reset_axi", "LATENCY_LIMIT back to its reset value");
+    expect_sticky(LATENCY_OVER | DESC_FRAMING, "reset_axi", "sticky bits kept through aresetn");
     expect_register(PPDU_COUNT, ALL, 32'd1, "reset_axi", "PPDU counter kept through aresetn");
     expect_register(LAST_LATENCY, ALL, ready_of_tag[0], "reset_axi", "latency kept through aresetn");
+    clear_over();
+    expect_sticky(DESC_FRAMING, "reset_axi", "LATENCY_OVER cleared by writing 1");
+
+    // the third reset must take this limit back to 15,000 before PPDU 1 ends
+    write_limit(32'd100, 4'hF);
+    while (!(est_tag == 1 && est_word >= 100) && !ppdu_done[1])
+      next_edge();
+    if (ppdu_done[1])
+      fail("stimulus", "reset_axi: the second PPDU ended before the third reset");
+    axi_lock();
+    next_aclk_edge();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = LATENCY_LIMIT;
+    s_axi_rready = 1'b0;
+    axi_wait_offered(1'b0, 1'b0, 1'b1);
+    while (!axi_rvalid_seen)
+      next_aclk_edge();
+    next_edge();
+    aresetn = 1'b0;
+    $display("aresetn asserted at cycle %0d in the read-out of PPDU 1, word %0d, with read data waiting", cycle, est_word);
+    repeat (8)
+      next_aclk_edge();
+    aresetn = 1'b1;
+    release_cycle = cycle;
+    // a read and a write of LATENCY_LIMIT offered together: the read returns the value before the write
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = LATENCY_LIMIT;
+    s_axi_rready = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = LATENCY_LIMIT;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'h0000_FFFF;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    axi_complete(1'b1, 1'b1);
+    $display("reset_axi: read and write of LATENCY_LIMIT in the first cycle after release accepted %0d and %0d cycles after aresetn rose",
+             axi_ar_cycle - release_cycle, (axi_aw_cycle > axi_w_cycle ? axi_aw_cycle : axi_w_cycle) - release_cycle);
+    axi_unlock();
+    if (axi_ar_cycle > axi_aw_cycle || axi_ar_cycle > axi_w_cycle)
+      fail("stimulus", "reset_axi: the read of LATENCY_LIMIT was accepted after the write");
+    if (axi_r_data !== LATENCY_LIMIT_RESET)
+      fail("reset_axi", $sformatf("LATENCY_LIMIT read in the first cycle after aresetn: 0x%08h, expected the reset value 0x%08h",
+                                  axi_r_data, LATENCY_LIMIT_RESET));
+    limit_expected = 16'hFFFF;
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_FFFF, "reset_axi", "LATENCY_LIMIT written in the first cycle after aresetn");
+    expect_sticky(DESC_FRAMING, "reset_axi", "sticky bits kept through aresetn");
+    if (ppdu_done[1])
+      fail("stimulus", "reset_axi: the second PPDU ended before the accesses after the third reset");
 
     wait_ppdu(1);
+    wait_checks();
+    reset_limit_sweep(0, 2);
     final_status(sticky);
+  endtask
+
+  // aresetn asserted at the start of clk cycle assert_cycle (the next aclk cycle if negative) with a write response
+  // waiting, and released eight aclk cycles later
+  task automatic axi_reset_with_response(input integer assert_cycle, output integer asserted);
+    axi_lock();
+    next_aclk_edge();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = SCALE_FORWARD;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'd0;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b0;
+    axi_wait_offered(1'b1, 1'b1, 1'b0);
+    while (!axi_bvalid_seen)
+      next_aclk_edge();
+    if (assert_cycle < 0)
+      next_aclk_edge();
+    else
+      wait_until_cycle(assert_cycle);
+    if (assert_cycle >= 0 && cycle != assert_cycle)
+      fail("stimulus", $sformatf("reset_axi: aresetn planned at cycle %0d, asserted at %0d", assert_cycle, cycle));
+    aresetn = 1'b0;
+    asserted = cycle;
+    repeat (8)
+      next_aclk_edge();
+    aresetn = 1'b1;
+    axi_unlock();
+  endtask
+
+  // LATENCY_LIMIT one below the latency of a held PPDU, with aresetn timed so that the limit returns to 15,000
+  // offset cycles after the edge that takes the last word. The comparison uses the limit held in its own cycle.
+  task automatic reset_limit_trial(input integer p, input integer tag, input integer offset, input integer lag,
+                                   output reg seen);
+    integer reset_edge;
+    integer last_edge;
+    integer latency;
+    integer asserted;
+    reg [31:0] value;
+    reg expected;
+    // the previous trial's reset restored the reset configuration
+    write_config(config_mem[p], 1'b1);
+    replay_held(p, tag);
+    reset_edge = cycle + 600;
+    if (reset_edge % 2 == 0)
+      reset_edge = reset_edge + 1;
+    last_edge = reset_edge - offset;
+    latency = last_edge - last_tone_cycle[tag];
+    write_limit(latency - 1, 4'hF);
+    hold_until(last_edge);
+    axi_reset_with_response(reset_edge - lag, asserted);
+    if (axi_b_drop_cycle != reset_edge)
+      fail("stimulus", $sformatf("reset_axi: register file reset at edge %0d, planned %0d", axi_b_drop_cycle, reset_edge));
+    finish_held(tag, last_edge);
+    wait_cycles(4);
+    axi_read(STATUS, value);
+    seen = value[5];
+    expected = offset >= COMPARE_CYCLE;
+    if (seen !== expected)
+      fail("reset_axi", $sformatf("PPDU %0d, latency %0d, LATENCY_LIMIT %0d until aresetn takes it to 15000 %0d cycles after the last word: LATENCY_OVER %0d, expected %0d",
+                                  tag, latency, latency - 1, offset, seen, expected));
+    expect_register(LATENCY_LIMIT, ALL, LATENCY_LIMIT_RESET, "reset_axi", "LATENCY_LIMIT after aresetn");
+    clear_over();
+  endtask
+
+  task automatic reset_limit_sweep(input integer p, input integer first_tag);
+    integer asserted;
+    integer lag;
+    integer offset;
+    integer tag;
+    reg seen;
+    string pattern;
+    axi_reset_with_response(-1, asserted);
+    lag = axi_b_drop_cycle - asserted;
+    $display("reset_axi: aresetn asserted at cycle %0d resets the register file at edge %0d", asserted, axi_b_drop_cycle);
+    est_ready_mode = 3;
+    est_release_cycle = 32'h7FFF_FFFF;
+    tag = first_tag;
+    pattern = "";
+    for (offset = -1; offset <= 3; offset = offset + 1) begin
+      reset_limit_trial(p, tag, offset, lag, seen);
+      pattern = {pattern, seen ? "1" : "0"};
+      tag = tag + 1;
+    end
+    $display("reset_axi: LATENCY_OVER with LATENCY_LIMIT reset -1..3 cycles after the last word: %s", pattern);
+    est_ready_mode = 0;
   endtask
 
   // each PPDU uses one whole configuration
@@ -1771,14 +2471,15 @@ module chest_tb;
     reg [31:0] forward;
     integer i;
     integer completed;
-    reg [11:0] unmapped [0:10];
+    reg [31:0] limit;
+    reg [11:0] unmapped [0:11];
 
     expect_case();
     check_parameters();
 
     // reset values
     expect_register(ID, ALL, ID_VALUE, "registers", "ID");
-    expect_register(PARAMETERS, ALL, case_width, "registers", "PARAMETERS");
+    expect_register(PARAMETERS, ALL, {24'd0, REVISION, case_width[3:0]}, "registers", "PARAMETERS");
     expect_register(CONTROL, ALL, 32'd0, "registers", "CONTROL reads 0");
     expect_register(TAP_WINDOW, ALL, TAP_WINDOW_RESET, "registers", "TAP_WINDOW reset value");
     expect_register(SCALE_INVERSE, ALL, SCALE_INVERSE_RESET, "registers", "SCALE_INVERSE reset value");
@@ -1786,9 +2487,10 @@ module chest_tb;
     expect_register(STATUS, ALL, 32'd0, "registers", "STATUS reset value");
     expect_register(PPDU_COUNT, ALL, 32'd0, "registers", "PPDU_COUNT reset value");
     expect_register(LAST_LATENCY, ALL, 32'd0, "registers", "LAST_LATENCY reset value");
+    expect_register(LATENCY_LIMIT, ALL, LATENCY_LIMIT_RESET, "registers", "LATENCY_LIMIT reset value");
 
     // unmapped addresses
-    unmapped[0] = 12'h024;
+    unmapped[0] = 12'h824;
     unmapped[1] = 12'h028;
     unmapped[2] = 12'h02C;
     unmapped[3] = 12'h040;
@@ -1799,7 +2501,8 @@ module chest_tb;
     unmapped[8] = 12'h818;
     unmapped[9] = 12'hC00;
     unmapped[10] = 12'hFFC;
-    for (i = 0; i <= 10; i = i + 1)
+    unmapped[11] = 12'h064;
+    for (i = 0; i <= 11; i = i + 1)
       expect_register(unmapped[i], ALL, 32'd0, "registers", "unmapped address reads 0");
 
     // read-write fields
@@ -1817,6 +2520,14 @@ module chest_tb;
     expect_register(SCALE_FORWARD, ALL, 32'h1FF, "registers", "SCALE_FORWARD field");
     axi_write(SCALE_FORWARD, 32'd0);
     expect_register(SCALE_FORWARD, ALL, 32'd0, "registers", "SCALE_FORWARD written 0");
+    write_limit(ALL, 4'hF);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_FFFF, "registers", "LATENCY_LIMIT 65535, bits 31:16 read 0");
+    write_limit(32'd0, 4'hF);
+    expect_register(LATENCY_LIMIT, ALL, 32'd0, "registers", "LATENCY_LIMIT written 0");
+    write_limit(32'hA5C3_3CA5, 4'hF);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_3CA5, "registers", "LATENCY_LIMIT field");
+    write_limit(32'h0000_C35A, 4'hF);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_C35A, "registers", "LATENCY_LIMIT field");
 
     // byte strobes
     axi_write(TAP_WINDOW, 32'd0);
@@ -1836,17 +2547,63 @@ module chest_tb;
     expect_register(SCALE_INVERSE, ALL, 32'h100, "registers", "wstrb 0010 on SCALE_INVERSE");
     axi_write_strobe(SCALE_INVERSE, 32'd0, 4'b1100);
     expect_register(SCALE_INVERSE, ALL, 32'h100, "registers", "wstrb 1100 on SCALE_INVERSE");
+    write_limit(32'd0, 4'hF);
+    write_limit(ALL, 4'b0001);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_00FF, "registers", "wstrb 0001 on LATENCY_LIMIT");
+    write_limit(ALL, 4'b0010);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_FFFF, "registers", "wstrb 0010 on LATENCY_LIMIT");
+    write_limit(32'd0, 4'b1100);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_FFFF, "registers", "wstrb 1100 on LATENCY_LIMIT");
+    write_limit(32'h1234_5678, 4'b0110);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_56FF, "registers", "wstrb 0110 on LATENCY_LIMIT");
+    write_limit(32'hFFFF_00A5, 4'b1001);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_56A5, "registers", "wstrb 1001 on LATENCY_LIMIT");
+    write_limit(32'd0, 4'b0000);
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_56A5, "registers", "wstrb 0000 on LATENCY_LIMIT");
+
+    // a write of one register with all bytes enabled leaves the others
+    axi_write(SCALE_INVERSE, 32'd0);
+    axi_write(SCALE_FORWARD, 32'd0);
+    axi_write(TAP_WINDOW, 32'd0);
+    write_limit(32'd0, 4'hF);
+    axi_write(TAP_WINDOW, ALL);
+    expect_register(SCALE_INVERSE, ALL, 32'd0, "registers", "a TAP_WINDOW write leaves SCALE_INVERSE");
+    expect_register(SCALE_FORWARD, ALL, 32'd0, "registers", "a TAP_WINDOW write leaves SCALE_FORWARD");
+    expect_register(LATENCY_LIMIT, ALL, 32'd0, "registers", "a TAP_WINDOW write leaves LATENCY_LIMIT");
+    axi_write(TAP_WINDOW, 32'd0);
+    write_limit(ALL, 4'hF);
+    expect_register(TAP_WINDOW, ALL, 32'd0, "registers", "a LATENCY_LIMIT write leaves TAP_WINDOW");
+    expect_register(SCALE_INVERSE, ALL, 32'd0, "registers", "a LATENCY_LIMIT write leaves SCALE_INVERSE");
+    expect_register(SCALE_FORWARD, ALL, 32'd0, "registers", "a LATENCY_LIMIT write leaves SCALE_FORWARD");
+    write_limit(32'd0, 4'hF);
+    axi_write(SCALE_INVERSE, ALL);
+    expect_register(SCALE_FORWARD, ALL, 32'd0, "registers", "a SCALE_INVERSE write leaves SCALE_FORWARD");
+    expect_register(LATENCY_LIMIT, ALL, 32'd0, "registers", "a SCALE_INVERSE write leaves LATENCY_LIMIT");
+    axi_write(SCALE_INVERSE, 32'd0);
+    axi_write(SCALE_FORWARD, ALL);
+    expect_register(SCALE_INVERSE, ALL, 32'd0, "registers", "a SCALE_FORWARD write leaves SCALE_INVERSE");
+    expect_register(TAP_WINDOW, ALL, 32'd0, "registers", "a SCALE_FORWARD write leaves TAP_WINDOW");
+    expect_register(LATENCY_LIMIT, ALL, 32'd0, "registers", "a SCALE_FORWARD write leaves LATENCY_LIMIT");
+    axi_write(CONTROL, ALL);
+    axi_write(STATUS, ALL);
+    expect_register(TAP_WINDOW, ALL, 32'd0, "registers", "CONTROL and STATUS writes leave TAP_WINDOW");
+    expect_register(SCALE_INVERSE, ALL, 32'd0, "registers", "CONTROL and STATUS writes leave SCALE_INVERSE");
+    expect_register(SCALE_FORWARD, ALL, 32'h1FF, "registers", "CONTROL and STATUS writes leave SCALE_FORWARD");
+    expect_register(LATENCY_LIMIT, ALL, 32'd0, "registers", "CONTROL and STATUS writes leave LATENCY_LIMIT");
 
     // the two low address bits are ignored
     axi_write(SCALE_INVERSE + 12'd3, 32'h0A5);
     expect_register(SCALE_INVERSE, ALL, 32'h0A5, "registers", "write to an unaligned address");
     expect_register(SCALE_INVERSE + 12'd1, ALL, 32'h0A5, "registers", "read from an unaligned address");
+    axi_write(LATENCY_LIMIT + 12'd2, 32'h0000_2468);
+    limit_expected = 16'h2468;
+    expect_register(LATENCY_LIMIT + 12'd3, ALL, 32'h0000_2468, "registers", "LATENCY_LIMIT at an unaligned address");
 
     // read-only and write-only registers
     axi_write(ID, ALL);
     expect_register(ID, ALL, ID_VALUE, "registers", "ID ignores writes");
     axi_write(PARAMETERS, ALL);
-    expect_register(PARAMETERS, ALL, case_width, "registers", "PARAMETERS ignores writes");
+    expect_register(PARAMETERS, ALL, {24'd0, REVISION, case_width[3:0]}, "registers", "PARAMETERS ignores writes");
     axi_write(PPDU_COUNT, ALL);
     expect_register(PPDU_COUNT, ALL, 32'd0, "registers", "PPDU_COUNT ignores writes");
     axi_write(LAST_LATENCY, ALL);
@@ -1860,13 +2617,15 @@ module chest_tb;
     axi_read(TAP_WINDOW, window);
     axi_read(SCALE_INVERSE, inverse);
     axi_read(SCALE_FORWARD, forward);
-    for (i = 0; i <= 10; i = i + 1)
+    axi_read(LATENCY_LIMIT, limit);
+    for (i = 0; i <= 11; i = i + 1)
       axi_write(unmapped[i], ALL);
     expect_register(TAP_WINDOW, ALL, window, "registers", "unmapped writes leave TAP_WINDOW");
     expect_register(SCALE_INVERSE, ALL, inverse, "registers", "unmapped writes leave SCALE_INVERSE");
     expect_register(SCALE_FORWARD, ALL, forward, "registers", "unmapped writes leave SCALE_FORWARD");
     expect_register(STATUS, ALL, 32'd0, "registers", "unmapped writes leave STATUS");
-    for (i = 0; i <= 10; i = i + 1)
+    expect_register(LATENCY_LIMIT, ALL, limit, "registers", "unmapped writes leave LATENCY_LIMIT");
+    for (i = 0; i <= 11; i = i + 1)
       expect_register(unmapped[i], ALL, 32'd0, "registers", "unmapped address still reads 0");
 
     // address and data in either order
@@ -1955,6 +2714,24 @@ module chest_tb;
     if (value !== 32'h0044_0044)
       fail("registers", $sformatf("read in the cycle of a write returned 0x%08h, expected the old value 0x00440044", value));
     expect_register(TAP_WINDOW, ALL, 32'h0055_0055, "registers", "value after the colliding write");
+    write_limit(32'h0000_1111, 4'hF);
+    axi_lock();
+    fork
+      axi_write_raw(LATENCY_LIMIT, 32'h0000_2222, 4'hF, 0, 0, 0);
+      axi_read_raw(LATENCY_LIMIT, value, 0);
+    join
+    axi_unlock();
+    limit_expected = 16'h2222;
+    if (axi_ar_cycle != axi_aw_cycle || axi_ar_cycle != axi_w_cycle)
+      fail("registers", "read and write of LATENCY_LIMIT offered together completed apart");
+    if (value !== 32'h0000_1111)
+      fail("registers", $sformatf("LATENCY_LIMIT read in the cycle of a write returned 0x%08h, expected the old value 0x00001111", value));
+    expect_register(LATENCY_LIMIT, ALL, 32'h0000_2222, "registers", "LATENCY_LIMIT after the colliding write");
+
+    // a read accepted at the edge at which a write raises bvalid returns the old value, one an aclk cycle later the new
+    measure_lags();
+    limit_read_at(32'h0000_3333, 0, 32'h0000_2222);
+    limit_read_at(32'h0000_4444, 2, 32'h0000_4444);
 
     // sticky bits clear only where 1 is written in an enabled byte
     send_beat(64'h0, 1'b1);
@@ -1995,19 +2772,61 @@ module chest_tb;
     expect_sticky(DESC_FRAMING, "registers", "an error while the response of a clear waited is kept");
     axi_write(STATUS, 32'h10);
 
-    // state bits through one PPDU
+    // state bits through one PPDU, which sets LATENCY_OVER against a limit of 0
+    write_limit(32'd0, 4'hF);
     registers_ppdu();
+
+    // LATENCY_OVER clears only where 1 is written to bit 5 in an enabled byte
+    expect_sticky(LATENCY_OVER, "registers", "LATENCY_OVER after a PPDU with LATENCY_LIMIT 0");
+    send_beat(64'h0, 1'b1);
+    wait_cycles(12);
+    expect_sticky(LATENCY_OVER | DESC_FRAMING, "registers", "LATENCY_OVER and DESC_FRAMING");
+    axi_write(STATUS, 32'h10);
+    expect_sticky(LATENCY_OVER, "registers", "clearing DESC_FRAMING keeps LATENCY_OVER");
+    axi_write(STATUS, 32'hFFFF_FFDF);
+    expect_sticky(LATENCY_OVER, "registers", "writing 0 to LATENCY_OVER keeps it");
+    axi_write_strobe(STATUS, ALL, 4'b1110);
+    expect_sticky(LATENCY_OVER, "registers", "writing 1 to LATENCY_OVER with its byte disabled keeps it");
+    axi_write_strobe(STATUS, 32'h20, 4'b0001);
+    over_expected = 1'b0;
+    expect_sticky(6'd0, "registers", "writing 1 to LATENCY_OVER clears it");
     final_status(5'd0);
+  endtask
+
+  task automatic limit_read_at(input [31:0] data, input integer delay, input [31:0] expected);
+    integer offer;
+    reg [31:0] value;
+    axi_lock();
+    next_aclk_edge();
+    offer = cycle;
+    fork
+      axi_write_raw_now(LATENCY_LIMIT, data);
+      begin
+        wait_until_cycle(offer + update_lag + delay - read_lag);
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = LATENCY_LIMIT;
+        s_axi_rready = 1'b1;
+        axi_complete(1'b0, 1'b1);
+      end
+    join
+    axi_unlock();
+    limit_expected = data[15:0];
+    value = axi_r_data;
+    if (axi_ar_cycle != axi_b_rise_cycle + delay)
+      fail("stimulus", $sformatf("registers: read of LATENCY_LIMIT accepted at edge %0d, planned %0d", axi_ar_cycle, axi_b_rise_cycle + delay));
+    if (value !== expected)
+      fail("registers", $sformatf("LATENCY_LIMIT read accepted %0d cycles after the edge at which a write of 0x%08h raised bvalid: 0x%08h, expected 0x%08h",
+                                  delay, data, value, expected));
   endtask
 
   task automatic registers_ppdu;
     integer i;
     integer start;
     integer finish;
-    integer seen [0:3];
+    integer seen [0:5];
     integer descriptor_cycle;
     reg [31:0] value;
-    for (i = 0; i < 4; i = i + 1)
+    for (i = 0; i < 6; i = i + 1)
       seen[i] = 0;
     write_config(config_mem[0], 1'b1);
     last_gate[0] = 1'b1;
@@ -2044,8 +2863,18 @@ module chest_tb;
       start = poll_ar[i] - 8;
       finish = poll_r[i];
       value = poll_value[i];
-      if (value[4:0] != 5'd0 || value[7:5] != 3'd0 || value[31:12] != 20'd0)
+      if (value[4:0] != 5'd0 || value[7:6] != 2'd0 || value[31:12] != 20'd0)
         fail("registers", $sformatf("STATUS 0x%08h during a clean PPDU", value));
+      // LATENCY_OVER, read with the PPDU's result only from an address accepted after the comparison cycle
+      if (poll_ar[i] <= est_last_cycle[0] + COMPARE_CYCLE) begin
+        seen[4] = seen[4] + 1;
+        if (value[5])
+          fail("registers", $sformatf("LATENCY_OVER set in a read accepted at edge %0d, the last word at %0d", poll_ar[i], est_last_cycle[0]));
+      end else begin
+        seen[5] = seen[5] + 1;
+        if (!value[5])
+          fail("registers", $sformatf("LATENCY_OVER clear in a read accepted at edge %0d, the last word at %0d", poll_ar[i], est_last_cycle[0]));
+      end
       // DESC_FULL
       if (start > descriptor_cycle + 8 && finish < last_tone_cycle[0]) begin
         seen[3] = seen[3] + 1;
@@ -2081,9 +2910,12 @@ module chest_tb;
     end
     $display("registers: %0d STATUS reads during one PPDU; held busy bits checked %0d, %0d, %0d and %0d times",
              poll_count, seen[0], seen[1], seen[2], seen[3]);
+    $display("registers: LATENCY_OVER read %0d times before the last word and %0d times after it", seen[4], seen[5]);
     for (i = 0; i < 4; i = i + 1)
       if (seen[i] == 0)
         fail("stimulus", $sformatf("registers: STATUS bit %0d was never read while it had to be set", 8 + i));
+    if (seen[4] == 0 || seen[5] == 0)
+      fail("stimulus", "registers: LATENCY_OVER was not read on both sides of the last word");
   endtask
 
   // main sequence
@@ -2110,7 +2942,9 @@ module chest_tb;
     if (case_name == "")
       case_name = test_name;
     if (watchdog_cycles == 0)
-      watchdog_cycles = (test_name == "config_change") ? 250000 : (test_name == "workload") ? 100000 : 60000;
+      watchdog_cycles = (test_name == "backpressure") ? 500000 : (test_name == "config_change") ? 250000 :
+                        (test_name == "reset_core") ? 120000 :
+                        (test_name == "workload") ? 100000 : 60000;
     random_state = seed;
 
     rst_n = 1'b0;
@@ -2131,6 +2965,14 @@ module chest_tb;
     est_ready_mode = 0;
     latency_exact = 1'b0;
     est_ready_percent = 100;
+    est_release_cycle = 0;
+    limit_expected = LATENCY_LIMIT_RESET;
+    over_expected = 1'b0;
+    axi_b_rise_cycle = 0;
+    axi_b_drop_cycle = 0;
+    update_lag = 0;
+    clear_lag = 0;
+    read_lag = 0;
     s_axi_awvalid = 1'b0;
     s_axi_awaddr = 12'd0;
     s_axi_awprot = 3'd0;
@@ -2221,6 +3063,8 @@ module chest_tb;
       first_est_cycle[p] = 0;
       est_last_cycle[p] = 0;
       ready_of_tag[p] = 0;
+      held_tag[p] = 1'b0;
+      stall_of_tag[p] = 0;
     end
 
     $display("run %s, case %s, clk period %0.3f ns", test_name, case_name, period_ns);
@@ -2236,6 +3080,8 @@ module chest_tb;
     case (test_name)
       "workload", "users_one", "users_two", "window_wrap", "back_to_back", "full_scale": begin
         latency_exact = 1'b1;
+        if (test_name == "users_one")
+          zero_window_length();
         run_play(0);
         final_status(case_status);
       end

@@ -1,19 +1,18 @@
 #!/usr/bin/env bash
-# release 1.1's bench on planted faults of the patched RTL and on release 1.0's RTL; exits 0 only when every
-# run passes on the unchanged patched RTL and each fault fails every run listed for it in expected.txt
+# the bench on planted faults of the RTL; exits 0 only when every run passes on the unchanged RTL and
+# each fault fails every run listed for it in expected.txt
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-faults=${FAULTS:-tests/cases/eco_faults}
-out=${OUT:-build/eco_faults}
+faults=${FAULTS:-tests/cases/bench_faults}
+out=${OUT:-build/bench_faults}
 jobs=${JOBS:-4}
 
-bash scripts/eco_sources.sh > /dev/null
 rm -rf "$out"
 mkdir -p "$out"
 
 # the runs, named as sign-off names them
-python3 - build/eco/design.json > "$out/runs.txt" <<'PYTHON'
+python3 - design.json > "$out/runs.txt" <<'PYTHON'
 import json
 import sys
 
@@ -22,17 +21,16 @@ with open(sys.argv[1]) as handle:
         print(",".join(word.lstrip("+") for word in plusargs.split()) + " " + plusargs)
 PYTHON
 
-# variants: the unchanged patched RTL, release 1.0's RTL and one copy for each fault patch
-mkdir -p "$out/patched" "$out/release_1.0"
-cp -r build/eco/rtl "$out/patched/rtl"
-cp -r rtl "$out/release_1.0/rtl"
-variants="patched release_1.0"
+# variants: the unchanged RTL and one copy for each fault patch
+mkdir -p "$out/unchanged"
+cp -r rtl "$out/unchanged/rtl"
+variants="unchanged"
 for patch_file in "$faults"/*.patch; do
     name=$(basename "$patch_file" .patch)
     mkdir -p "$out/$name"
-    cp -r build/eco/rtl "$out/$name/rtl"
+    cp -r rtl "$out/$name/rtl"
     if ! patch --quiet -p1 -d "$out/$name" < "$patch_file"; then
-        echo "eco_bench_fails: $patch_file does not apply"
+        echo "bench_fails: $patch_file does not apply"
         exit 1
     fi
     variants="$variants $name"
@@ -46,7 +44,7 @@ build_variant() {
     verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-ZERODLY --x-initial unique --x-assign unique \
         --output-split-cfuncs 1000 --Mdir "$dir/obj" --prefix Vbench \
-        --top-module chest_tb -o bench tb/models/*.v "$dir"/rtl/*.v build/eco/tb/chest_tb.sv > "$dir/build.log" 2>&1 &&
+        --top-module chest_tb -o bench tb/models/*.v tb/cells/*.v "$dir"/rtl/*.v tb/chest_tb.sv > "$dir/build.log" 2>&1 &&
         make -s -C "$dir/obj" -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$dir/build.log" 2>&1
 }
 export -f build_variant
@@ -56,7 +54,7 @@ done | xargs -P "$jobs" -I {} bash -c 'build_variant {} || echo "{}" >> '"$out"'
 if [ -s "$out/build_failures.txt" ]; then
     while read -r dir; do
         tail -20 "$dir/build.log"
-        echo "eco_bench_fails: the bench does not build on $(basename "$dir")"
+        echo "bench_fails: the bench does not build on $(basename "$dir")"
     done < "$out/build_failures.txt"
     exit 1
 fi
@@ -75,25 +73,25 @@ for variant in $variants; do
     done < "$out/runs.txt"
 done | tee "$out/verdicts.txt"
 
-# every run must pass on the unchanged patched RTL, or no fault can be judged by it
+# every run must pass on the unchanged RTL, or no fault can be judged by it
 missed=0
 while read -r name plusargs; do
-    if ! grep -qx "patched $name pass" "$out/verdicts.txt"; then
-        echo "FAILED patched $name: the unchanged patched RTL fails this run"
+    if ! grep -qx "unchanged $name pass" "$out/verdicts.txt"; then
+        echo "FAILED unchanged $name: the unchanged RTL fails this run"
         missed=1
     fi
 done < "$out/runs.txt"
 
 # every fault patch needs a line
 for variant in $variants; do
-    case "$variant" in patched) continue ;; esac
+    case "$variant" in unchanged) continue ;; esac
     if ! grep -q "^$variant " "$faults/expected.txt"; then
         echo "MISSED $variant: no line in $faults/expected.txt"
         missed=1
     fi
 done
 
-# a fault is caught by a run that passes on the patched RTL and fails, with the named check, on the fault
+# a fault is caught by a run that passes on the unchanged RTL and fails, with the named check, on the fault
 while read -r variant name check; do
     case "$variant" in ''|'#'*) continue ;; esac
     log=$out/$variant/$name.log
@@ -103,7 +101,7 @@ while read -r variant name check; do
         continue
     fi
     planted=$(grep -c "^BENCH FAIL $check:" "$log" || true)
-    if grep -qx "patched $name pass" "$out/verdicts.txt" && grep -qx "$variant $name FAIL: .*" "$out/verdicts.txt" &&
+    if grep -qx "unchanged $name pass" "$out/verdicts.txt" && grep -qx "$variant $name FAIL: .*" "$out/verdicts.txt" &&
             [ "$planted" -gt 0 ]; then
         echo "caught $variant by $name: $planted failures of $check, none without the fault"
     else
@@ -113,8 +111,8 @@ while read -r variant name check; do
 done < "$faults/expected.txt"
 
 if [ "$missed" = 0 ]; then
-    echo "eco_bench_fails: every planted fault was caught where expected"
+    echo "bench_fails: every planted fault was caught where expected"
 else
-    echo "eco_bench_fails: some planted faults were not caught"
+    echo "bench_fails: some planted faults were not caught"
 fi
 exit "$missed"

@@ -1,0 +1,8 @@
+// simulation model of the kit's tie-high cell, for the project's own RTL runs
+module TIEHIx1_ASAP7_75t_L (
+    output wire H
+);
+
+    assign H = 1'b1;
+
+endmodule
