@@ -19,7 +19,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(FLOW_DIR) NETLIST=$(FLOW_DIR)/1_synth.v RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	SDC_FILE=flow/constraints/chest_func.sdc SHIFT_SDC_FILE=flow/constraints/chest_shift.sdc REPORTS=$(REPORT_DIR)
+	SDC_FILE=flow/constraints/chest_func.sdc SHIFT_SDC_FILE=flow/constraints/chest_shift.sdc REPORTS=$(REPORT_DIR) \
+	PINS_DEF=signoff/chest_frozen.def
 STAGE_SCRIPTS := flow/scripts/libraries.tcl $(PLATFORM_DIR)/derived
 
 .PHONY: ci platform synth floorplan scan pdn place timing image check-floorplan \
@@ -56,10 +57,13 @@ endef
 # from the tree on, both corners are loaded
 CORNER_SCRIPTS := flow/scripts/corners.tcl flow/scripts/stage_summary.tcl
 
-$(eval $(call stage,2_1_floorplan,$(FLOW_DIR)/1_synth.v flow/constraints/chest_func.sdc,floorplan))
+$(eval $(call stage,2_1_floorplan,$(FLOW_DIR)/1_synth.v flow/constraints/chest_func.sdc signoff/chest_frozen.def,floorplan))
 $(eval $(call stage,2_2_scan,$(FLOW_DIR)/2_1_floorplan.odb,scan))
 $(eval $(call stage,2_3_pdn,$(FLOW_DIR)/2_2_scan.odb,pdn))
 $(eval $(call stage,3_place,$(FLOW_DIR)/2_3_pdn.odb flow/constraints/chest_func.sdc,place))
+
+# the spare cells: placed by the placement stage, padded apart and kept by the later ones
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/4_1_scan_stitch.odb $(FLOW_DIR)/4_2_cts.odb: flow/scripts/spares.tcl
 
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan: $(FLOW_DIR)/2_2_scan.odb
@@ -171,26 +175,13 @@ unit-image: $(FLOW_DIR)/6_final.odb
 		> $(LOG_DIR)/6_final_units_image.log 2>&1 || (tail -30 $(LOG_DIR)/6_final_units_image.log; false)
 
 # the whole sign-off of the level and the project's own checks, from the
-# checkout to GDS, for release 1.0 and release 1.1; runs outside CI. The two
-# parts go side by side: release 1.0's sign-off runs while the ECO is built,
-# on the cores that the ECO leaves. Each part builds its stages one after the
-# other; -k lets one part finish when the other fails, and make then fails.
-# RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars.
+# checkout to GDS; runs outside CI. RECORD=1 renews runs/signoff.csv,
+# RELEASE=1 applies the release bars.
 NPROC := $(shell nproc)
-CHEST_SIGNOFF_CORES := $(shell n=$$(( $(NPROC) - $(NUM_CORES) - 1 )); [ $$n -ge 1 ] && echo $$n || echo 1)
-ECO_SIGNOFF_CORES := $(shell n=$$(( $(NPROC) - 1 )); [ $$n -ge 1 ] && echo $$n || echo 1)
+SIGNOFF_CORES := $(shell n=$$(( $(NPROC) - 1 )); [ $$n -ge 1 ] && echo $$n || echo 1)
 
-signoff:
-	$(MAKE) -j2 -k signoff-chest signoff-eco
-
-signoff-chest: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift unit-image
-	SIGNOFF_CORES=$(CHEST_SIGNOFF_CORES) bash scripts/signoff.sh chest
-
-signoff-eco: eco-sources eco-synth release-1.1
-	SIGNOFF_CORES=$(ECO_SIGNOFF_CORES) bash scripts/signoff.sh eco
-
-.NOTPARALLEL: signoff-chest signoff-eco
-.PHONY: signoff-chest signoff-eco
+signoff: platform synth floorplan scan pdn place scan-stitch cts grt drt fill eco final gds views final-shift unit-image
+	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
 
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
 cts: $(FLOW_DIR)/4_2_cts.odb
@@ -297,10 +288,10 @@ check-cancel-constants-fails:
 # survivors of release 1.1's mutation check, each checked for equivalence with
 # the patched RTL in a miter of its scope; the stuck-at-0 mutant must end in a
 # counterexample
-prove-survivors: eco-sources
+prove-survivors:
 	bash scripts/prove_survivors.sh clear_bits_one
 
-prove-survivors-fails: eco-sources
+prove-survivors-fails:
 	@mkdir -p build/survivors
 	! bash scripts/prove_survivors.sh clear_bits_zero > build/survivors/clear_bits_zero.log
 	grep -q "survivor clear_bits_zero FAIL counterexample in" build/survivors/clear_bits_zero.log
@@ -309,7 +300,7 @@ prove-survivors-fails: eco-sources
 # read_first stuck at 1 needs the engine in its scope and has not been decided
 # within the time limit, nor has its stuck-at-0 counterpart; both stay here as
 # misses
-prove-read-first: eco-sources
+prove-read-first:
 	@mkdir -p build/survivors
 	bash scripts/prove_survivors.sh read_first_one
 	! bash scripts/prove_survivors.sh read_first_zero > build/survivors/read_first_zero.log
@@ -335,6 +326,13 @@ check-reset-x-fails:
 	grep -q "^unknown est_valid = x" build/reset_x/fault.log
 	grep -q "^reset_x FAIL" build/reset_x/fault.log
 	@echo "check-reset-x-fails: the planted fault was reported"
+
+.PHONY: bench-fails
+
+# the testbench on planted faults of the RTL, each of which a listed run must
+# catch with the listed check while every run passes on the unchanged RTL
+bench-fails:
+	bash scripts/bench_fails.sh
 
 .PHONY: check-vt-share check-vt-share-fails
 
@@ -369,42 +367,43 @@ check-scan-shift-fails: $(FLOW_DIR)/4_1_scan_stitch.odb
 	grep -q "^scan_shift FAIL" build/scan_shift/broken_chains.log
 	@echo "check-scan-shift-fails: both planted faults were reported"
 
-# release 1.1: a functional ECO on release 1.0's final database. The patched
-# sources go to a copy under build/eco; release 1.0's stages above read none
-# of the files below.
+# a functional ECO on release 1.2's final database: ECO_RTL names a folder
+# with the whole fixed RTL and ECO_CHANGED the file of the registers whose
+# next state it changes. Release 1.1's ECO on release 1.0 was made with these
+# stages (commit ac0b6ab).
 ECO_DIR := build/eco
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_LOGS := $(ECO_FLOW)/logs
 ECO_REPORTS := $(ECO_FLOW)/reports
 ECO_ORFS := $(ECO_FLOW)/orfs
-ECO_SOURCES := $(ECO_DIR)/sources.done
+ECO_RTL ?=
+ECO_CHANGED ?=
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-synth
 
-eco-sources: $(ECO_SOURCES)
+# synthesis follows the fixed RTL's content, not its dates
+ifneq ($(ECO_RTL),)
+ECO_DIGEST := $(shell mkdir -p $(ECO_DIR); digest=$$(cat $(ECO_RTL)/*.v | sha1sum | cut -d' ' -f1); \
+	[ "$$(cat $(ECO_DIR)/rtl.sha1 2>/dev/null)" = "$$digest" ] || echo "$$digest" > $(ECO_DIR)/rtl.sha1)
+endif
 
-$(ECO_SOURCES): scripts/eco_sources.sh $(wildcard eco/*.patch) $(wildcard rtl/*.v) tb/chest_tb.sv design.json \
-		$(wildcard model/*.py) $(shell git ls-files tests/cases 2>/dev/null)
-	bash scripts/eco_sources.sh
-	touch $@
+$(ECO_DIR)/rtl.sha1:
+	@echo "eco: ECO_RTL names the folder of the fixed RTL and ECO_CHANGED its changed registers"; false
 
-# the patched RTL with release 1.0's synthesis settings
 eco-synth: $(ECO_FLOW)/1_synth.v
-
-$(ECO_DIR)/rtl.sha1: $(ECO_SOURCES)
 
 $(ECO_FLOW)/1_synth.v: $(ECO_DIR)/rtl.sha1 $(PLATFORM_DIR)/derived flow/config.mk flow/constraints/chest_func.sdc
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -rf $(ECO_ORFS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_ORFS) \
-		VERILOG_FILES="$$(ls $(abspath $(ECO_DIR))/rtl/*.v | sort | tr '\n' ' ')" \
+		VERILOG_FILES="$$(ls $(abspath $(ECO_RTL))/*.v | sort | tr '\n' ' ')" \
 		NUM_CORES=$(NUM_CORES) FFT_WIDTH=$(FFT_WIDTH) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 		synth > $(ECO_LOGS)/1_synth.log 2>&1 || (tail -30 $(ECO_LOGS)/1_synth.log; false)
 	cp $(ECO_ORFS)/results/asap7/chest/base/1_2_yosys.v $@
 	cp $(ECO_ORFS)/reports/asap7/chest/base/synth_stat.txt $(ECO_REPORTS)/1_synth_stat.txt
 	@grep -m1 -i "cells" $(ECO_REPORTS)/1_synth_stat.txt
 
-# release 1.1 layout, each stage from the one before; release 1.0's final
+# the ECO's layout, each stage from the one before; the release's final
 # database is the start
 ECO_ENV := $(STAGE_ENV) RESULTS=$(FLOW_DIR) REPORTS=$(ECO_REPORTS) ECO_RESULTS=$(ECO_FLOW) ECO_REPORTS=$(ECO_REPORTS)
 ECO_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/libraries.tcl
@@ -417,7 +416,7 @@ $(ECO_FLOW)/$(1).odb: $(2) flow/eco/$(3).tcl $(ECO_SCRIPTS)
 endef
 
 $(eval $(call eco_stage,e0_synth,$(ECO_FLOW)/1_synth.v,link_synth,ECO_NETLIST=$(ECO_FLOW)/1_synth.v))
-$(eval $(call eco_stage,e1_cones,$(ECO_FLOW)/e0_synth.odb $(FLOW_DIR)/6_final.odb eco/changed_registers.txt,cones,ECO_CHANGED=eco/changed_registers.txt))
+$(eval $(call eco_stage,e1_cones,$(ECO_FLOW)/e0_synth.odb $(FLOW_DIR)/6_final.odb $(ECO_CHANGED),cones,ECO_CHANGED=$(ECO_CHANGED)))
 $(eval $(call eco_stage,e2_scan,$(ECO_FLOW)/e1_cones.odb,scan))
 $(eval $(call eco_stage,e3_place,$(ECO_FLOW)/e2_scan.odb flow/constraints/chest_func.sdc,place))
 
@@ -453,20 +452,43 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/e6_repair.odb flow/scripts/final.tcl flow/c
 		|| (tail -30 $(ECO_LOGS)/6_final.log; false)
 	@cat $(ECO_REPORTS)/6_final.summary
 
-.PHONY: release-1.1 eco-views eco-image eco-bench-fails
+.PHONY: eco-release eco-views eco-image
 
-# the whole ECO, from the patched sources to its views
-release-1.1: $(ECO_FLOW)/6_final.odb eco-views
+# the whole ECO, from the fixed RTL to its views
+eco-release: $(ECO_FLOW)/6_final.odb eco-views
 
 eco-views: $(ECO_FLOW)/6_final.odb
 	$(MAKE) -j1 FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb gds views final-shift unit-image
 
-# release 1.1 against release 1.0: added cells red, removed ones blue
+# the ECO against the release: added cells red, removed ones blue
 eco-image: $(ECO_FLOW)/6_final.odb
 	openroad -python -exit flow/eco/eco_image.py $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/6_final.odb $(ECO_REPORTS)/eco_cells.png \
 		> $(ECO_LOGS)/eco_image.log 2>&1 || (tail -30 $(ECO_LOGS)/eco_image.log; false)
 	@cat $(ECO_LOGS)/eco_image.log
 
-# the patched bench on planted faults of the patched RTL and on release 1.0's
-eco-bench-fails:
-	bash scripts/eco_bench_fails.sh
+.PHONY: check-spares check-spares-fails frozen-def
+
+# spare cells and the revision field of the stitched database, or of ODB
+SPARES_ODB ?= $(FLOW_DIR)/4_1_scan_stitch.odb
+check-spares: $(SPARES_ODB)
+	ODB=$(SPARES_ODB) REVISION=1 openroad -no_init -exit scripts/check_spares.tcl
+
+# each planted fault must be reported by name; a crash or a bare exit code is no catch
+check-spares-fails: $(SPARES_ODB)
+	@mkdir -p $(FLOW_DIR)/tests
+	GOOD=$(SPARES_ODB) BAD=$(FLOW_DIR)/tests/spares_broken.odb \
+		openroad -no_init -exit tests/cases/spares/break_spares.tcl > $(FLOW_DIR)/tests/spares.log 2>&1
+	! ODB=$(FLOW_DIR)/tests/spares_broken.odb REVISION=1 openroad -no_init -exit scripts/check_spares.tcl \
+		>> $(FLOW_DIR)/tests/spares.log 2>&1
+	grep -q "^spares: u_regs flop .* from a group, over" $(FLOW_DIR)/tests/spares.log
+	grep -q "^spares: the point .* from a group, over" $(FLOW_DIR)/tests/spares.log
+	grep -q "is not tied through" $(FLOW_DIR)/tests/spares.log
+	grep -q "^spares: revision bit 2: tie-high drives" $(FLOW_DIR)/tests/spares.log
+	grep -q "^spares FAIL" $(FLOW_DIR)/tests/spares.log
+	@echo "check-spares-fails: every planted fault was reported"
+
+# the start of the frozen check, written once from a database of release 1.0
+# or 1.1 (FROZEN_SOURCE says which) and committed
+frozen-def:
+	@test -n "$(FROZEN_ODB)" -a -n "$(FROZEN_SOURCE)" || { echo "frozen-def: set FROZEN_ODB and FROZEN_SOURCE"; false; }
+	ODB=$(FROZEN_ODB) DEF=signoff/chest_frozen.def SOURCE="$(FROZEN_SOURCE)" openroad -no_init -exit scripts/write_frozen_def.tcl

@@ -39,12 +39,7 @@ step model python3 -m unittest discover -v model
 step cases cases_match
 step cancel-constants make check-cancel-constants
 step function signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-# release 1.1: the patched sources, the patched model's tests and the function checks of its configuration
-step eco-sources make eco-sources
-step eco-model bash -c "cd build/eco && python3 -m unittest discover -v model"
-step eco-function signoff run signoff/chest_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
-step eco-reset-x env RTL_DIR=build/eco/rtl bash scripts/check_reset_x.sh
-step eco-survivor-proof make prove-survivors prove-survivors-fails
+step survivor-proof make prove-survivors prove-survivors-fails
 step flow make platform synth floorplan scan pdn place scan-stitch
 step timing make timing
 step early signoff run signoff/chest.toml --early build/flow/4_1_scan_stitch.odb --out build/signoff/ci-early
@@ -52,8 +47,9 @@ step floorplan make check-floorplan
 step scan-shift make check-scan-shift
 step reset-x make check-reset-x
 step vt-share make check-vt-share
+step spares make check-spares
 step own-checks-fail-on-bad-input make check-floorplan-cases check-gds-cases check-reset-x-fails check-vt-share-fails check-scan-shift-fails \
-    check-lef-cases check-cancel-constants-fails
+    check-lef-cases check-cancel-constants-fails check-spares-fails
 
 echo
 [ "$failed" = 0 ] || echo "failed steps: ${failures[*]}"

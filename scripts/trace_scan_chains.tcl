@@ -92,12 +92,22 @@ for {set index 0} {$index < $chains} {incr index} {
 # full scan and balance
 set total 0
 set missing {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # spare flops must be on no chain
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        if {[dict exists $on_chain [$inst getName]]} {
+            puts "trace: spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+            lappend failures "spare flop on a chain"
+        }
+        continue
+    }
     incr total
     if {![dict exists $on_chain [$inst getName]]} { lappend missing [$inst getName] }
 }
-puts "trace: [dict size $on_chain] of $total scan flops on a chain"
+puts "trace: [dict size $on_chain] of $total scan flops on a chain, $spares spare flops on none"
 if {[llength $missing]} {
     puts "trace: [llength $missing] scan flops on no chain, such as [lindex $missing 0]"
     lappend failures "flops on no chain"

@@ -7,6 +7,13 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# release 1.2 keeps the die, core and pins of releases 1.0 and 1.1, so that
+# the SoC top places it from the same abstract
+[frozen]
+start = "signoff/chest_frozen.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is new base layers for the released outline, pins and pin order; the start is the released die, core, pins and macro places, written by scripts/write_frozen_def.tcl"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/chest_func.sdc"]
@@ -82,5 +89,5 @@ reason = "the interface manual gives OKAY (0) for every write and read response"
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
-reason = "the interface manual ignores the two low address bits and the protection inputs, and no register has a writable field in write-data bits 9 to 15 or 23 to 31, so byte strobe 3 selects nothing"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "the interface manual ignores the two low address bits and the protection inputs, and no register has a writable field in write-data bits 23 to 31, so byte strobe 3 selects nothing"

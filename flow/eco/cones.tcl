@@ -216,7 +216,7 @@ while {[llength $old_nets]} {
     foreach iterm [$net getITerms] {
         if {[pin_direction $iterm] eq "OUTPUT"} { set driver [$iterm getInst] } else { incr loads }
     }
-    if {$loads || $driver eq "" || [is_leaf $driver]} continue
+    if {$loads || $driver eq "" || [is_leaf $driver] || [$driver isDoNotTouch]} continue
     set busy 0
     foreach iterm [$driver getITerms] {
         if {[pin_direction $iterm] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] stage_summary.tcl]
 read_db $env(RESULTS)/4_1_scan_stitch.odb
 read_sdc $env(SDC_FILE)
@@ -89,7 +90,7 @@ foreach gate $gates {
             [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
     }
 }
-set_placement_padding -global -left 1 -right 1
+spare_padding
 detailed_placement
 
 # macro clock pins
@@ -110,9 +111,13 @@ puts "cts: [llength $macro_pins] macro clock pins taken off clk"
 # behind the gates, left a leaf net of 23 registers over 35 x 36 um at 107 ps
 # of slew (TT), beyond any driver's reach; smaller clusters keep every leaf
 # net short.
+set spare_flops [spare_flops]
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 -repair_clock_nets
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
+puts "cts: [llength $spare_flops] spare flops kept again after the builder"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -154,7 +159,7 @@ foreach net [$block getNets] {
     }
 }
 puts "cts: $moved leaf buffers moved beside their registers"
-set_placement_padding -global -left 1 -right 1
+spare_padding
 detailed_placement
 estimate_parasitics -placement
 
@@ -255,7 +260,7 @@ dict for {inst pins} $pins_of {
     dict set buffers $inst [list $buffer $candidate $pin_x $pin_y]
     incr index
 }
-set_placement_padding -global -left 1 -right 1
+spare_padding
 detailed_placement
 estimate_parasitics -placement
 
@@ -465,7 +470,7 @@ repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 
 # legal placement
-set_placement_padding -global -left 1 -right 1
+spare_padding
 detailed_placement
 check_placement -verbose
 

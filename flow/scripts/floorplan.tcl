@@ -134,29 +134,38 @@ foreach inst [$block getInsts] {
 puts "macros placed: $placed"
 
 # pins
-# north pins gather in the centre column between the despread and estimate
-# macros, east pins stay above the keep-out.
-proc ports {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-        }
-    }
-    return $names
+# release 1.2 keeps the pins of the released die: each pin takes its layer,
+# shape and place from the committed DEF of the released die, core and pins
+# (scripts/write_frozen_def.tcl), which the frozen check then compares the
+# final layout with. Release 1.0 placed them with the io placer, north pins in
+# the centre column between the despread and estimate macros and east pins
+# above the keep-out; that placement depends on the netlist, so a new
+# synthesis would move the north pins.
+if {![info exists env(PINS_DEF)]} { error "floorplan: PINS_DEF is not set" }
+set pins_def [open $env(PINS_DEF) r]
+set pins_text [read $pins_def]
+close $pins_def
+if {![regexp {\nPINS ([0-9]+) ;\n(.*)\nEND PINS} $pins_text -> pin_count pin_lines]} {
+    error "floorplan: no PINS section in $env(PINS_DEF)"
 }
-
-set west [ports {tone_* desc_*}]
-set east [ports {est_*}]
-set north [ports {clk aclk rst_n aresetn scan_* s_axi_*}]
-set north_left [expr {0.34 * $die_width + 1.0}]
-set north_right [expr {0.47 * $die_width - 1.0}]
-set east_bottom [expr {$keepout_top + 2.0}]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:$east_bottom-$die_height
-set_io_pin_constraint -pin_names $north -region top:$north_left-$north_right
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-    -exclude bottom:* -exclude right:0-$east_bottom
+set pin_pattern {- (\S+) \+ NET \S+ [^\n]*\n\s*\+ PORT\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n\s*\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+set pins_read 0
+foreach {- name layer_name x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $pin_lines] {
+    set name [string map {\\ {}} $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: pin $name of $env(PINS_DEF) is no port of the netlist" }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "floorplan: no layer $layer_name for pin $name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr pins_read
+}
+if {$pins_read != $pin_count || $pins_read != [llength [$block getBTerms]]} {
+    error "floorplan: $pins_read pins read of $pin_count in $env(PINS_DEF), [llength [$block getBTerms]] ports"
+}
+puts "floorplan: $pins_read pins placed from $env(PINS_DEF)"
 
 set unplaced [llength [lmap bterm [$block getBTerms] {
     if {[[lindex [$bterm getBPins] 0] getPlacementStatus] ne "NONE"} continue

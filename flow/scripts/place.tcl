@@ -28,12 +28,19 @@ puts [format "place: utilization %.1f%%, target density %.2f" [expr {100 * $util
 
 # tie cells
 # synthesis leaves one tie cell for many loads across the die, so each load
-# gets a tie cell of its own beside it
+# gets a tie cell of its own beside it; the revision field's cells are kept
+# out of that, since a change in metal alone rewires them
+source [file join [file dirname [info script]] spares.tcl]
+spare_keep_revision
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 
 # global placement
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# spare cells and the revision field's pairs, fixed in place before repair
+# and legal placement, which move the other cells around them
+spare_insert
 
 # port buffers and electrical repair
 # case analysis holds scan_en in both modes, and the resizer leaves a constant
@@ -49,7 +56,7 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm scan_mode]
 repair_design
 
 # legal placement
-set_placement_padding -global -left 1 -right 1
+spare_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

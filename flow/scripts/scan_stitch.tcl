@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 read_db $env(RESULTS)/3_place.odb
 read_sdc $env(SDC_FILE)
 set_dont_use [get_lib_cells $dont_use]
@@ -32,6 +33,8 @@ proc clock_port {net} {
 set flops {clk {} aclk {}}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # spare flops stay off the chains, their inputs tied
+    if {[string match spare_* [$inst getName]]} continue
     set domain [clock_port [[$inst findITerm CLK] getNet]]
     if {$domain ni {clk aclk}} { error "[$inst getName] is clocked from '$domain'" }
     dict lappend flops $domain $inst
@@ -192,9 +195,10 @@ for {set index 0} {$index < $chains} {incr index} {
 close $report
 puts [exec cat $env(REPORTS)/4_1_scan_chains.rpt]
 
-# the constant that drove the scan outputs may now drive nothing
+# the constant that drove the scan outputs may now drive nothing; the
+# revision field's unused tie cells drive nothing by design and are kept
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] == 1
             && [llength [[$iterm getNet] getBTerms]] == 0} {
@@ -210,7 +214,7 @@ foreach inst [$block getInsts] {
 # electrical repair of the new wires and legal placement
 estimate_parasitics -placement
 repair_design
-set_placement_padding -global -left 1 -right 1
+spare_padding
 detailed_placement
 check_placement -verbose
 
