@@ -226,6 +226,7 @@ check-floorplan-cases: $(FLOW_DIR)/3_place.odb
 	grep -q "wire of .* at" $(FLOW_DIR)/tests/broken_floorplan.log
 	grep -q "tone_valid not on the west edge" $(FLOW_DIR)/tests/broken_floorplan.log
 	grep -q "u_bank_x_hi.u_macro is R180" $(FLOW_DIR)/tests/broken_floorplan.log
+	grep -q "spare spare_g[0-9]*_flop SE is on scan_en" $(FLOW_DIR)/tests/broken_floorplan.log
 	@echo "check-floorplan-cases: every planted fault reported"
 
 # no shape above M7 and none in the keep-out

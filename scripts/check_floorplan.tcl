@@ -211,12 +211,20 @@ proc source_port {net} {
 set problems {}
 set enable_sources {}
 set flops 0
+set spare_flops 0
 set open_inputs 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [regexp {^(ICG|DLL)} [$master getName]]} continue
     if {![string match SDFH* [$master getName]]} {
         lappend problems "[$inst getName] is [$master getName]"
+        continue
+    }
+    # spare flops stay off the chains, every input tied
+    if {[string match spare_g* [$inst getName]]} {
+        incr spare_flops
+        set net [[$inst findITerm SE] getNet]
+        if {$net ne "NULL" && [source_port $net] eq "scan_en"} { lappend problems "spare [$inst getName] SE is on scan_en" }
         continue
     }
     incr flops
@@ -229,7 +237,7 @@ foreach inst [$block getInsts] {
     if {[dict get $enable_sources $net] ne "scan_en"} { lappend problems "[$inst getName] SE is not driven from scan_en" }
     if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open_inputs }
 }
-verdict "scan flops" $problems " ($flops SDFH, SE on scan_en)"
+verdict "scan flops" $problems " ($flops SDFH, SE on scan_en; $spare_flops spare flops off the chains)"
 
 # a chain runs from scan_in[i] through SI to QN of each flop, and through
 # buffers, inverters and lockup latches, to scan_out[i].

@@ -45,4 +45,17 @@ $encoder addPoint $corner_x $corner_y
 $encoder end
 puts "routed [$net getName] into the keep-out"
 
+# a spare flop's scan enable on scan_en
+foreach inst [$block getInsts] {
+    if {[string match spare_g*_flop [$inst getName]]} {
+        set iterm [$inst findITerm SE]
+        [$iterm getNet] setDoNotTouch 0
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect [[$block findBTerm scan_en] getNet]
+        puts "put [$inst getName] SE on scan_en"
+        break
+    }
+}
+
 write_db $env(BAD)
