@@ -286,17 +286,22 @@ check-cancel-constants-fails:
 
 .PHONY: prove-survivors prove-survivors-fails prove-read-first
 
-# survivors of release 1.1's mutation check, each checked for equivalence with
-# the patched RTL in a miter of its scope; the stuck-at-0 mutant must end in a
-# counterexample
+# survivors of the mutation check, each checked for equivalence with the RTL
+# in a miter of its scope (mutants 7 and 20 of the draw over revision 1's RTL,
+# and mutant 27 of release 1.1's); each counterpart, an observable mutant of
+# the same register, must end in a counterexample
 prove-survivors:
-	bash scripts/prove_survivors.sh clear_bits_one
+	bash scripts/prove_survivors.sh clear_bits_one fetch_valid_reset_one out_token_reset_one
 
 prove-survivors-fails:
 	@mkdir -p build/survivors
 	! bash scripts/prove_survivors.sh clear_bits_zero > build/survivors/clear_bits_zero.log
 	grep -q "survivor clear_bits_zero FAIL counterexample in" build/survivors/clear_bits_zero.log
-	@echo "prove-survivors-fails: the stuck-at-0 mutant ends in a counterexample"
+	! bash scripts/prove_survivors.sh fetch_valid_set_by_reset > build/survivors/fetch_valid_set_by_reset.log
+	grep -q "survivor fetch_valid_set_by_reset FAIL counterexample in" build/survivors/fetch_valid_set_by_reset.log
+	! bash scripts/prove_survivors.sh out_token_set_by_reset > build/survivors/out_token_set_by_reset.log
+	grep -q "survivor out_token_set_by_reset FAIL counterexample in" build/survivors/out_token_set_by_reset.log
+	@echo "prove-survivors-fails: every counterpart ends in a counterexample"
 
 # read_first stuck at 1 needs the engine in its scope and has not been decided
 # within the time limit, nor has its stuck-at-0 counterpart; both stay here as
