@@ -226,3 +226,141 @@ was then checked against the design as it stood.
      - Model test ``test_window_taken_modulo_512`` (taps 505 and 10 kept by this window, tap 10 lost by
        one cut at 511) and testbench run window_wrap, which now has a third PPDU with four users, start
        500 and length 64, and channels that begin six taps before tap 0. Both pass.
+
+Review of the spare-cell and revision-field plan
+------------------------------------------------
+
+Before the layout run of release 1.2 a reviewer given only the requirements, the specification and
+the plan read the first draft of the section Spare cells and the revision field, and looked for
+faults at limits, resets and ECO use. That draft placed groups on a 22 um grid with a 12 um grid over
+the middle of the register file and the sequencer, with limits of 10 um and 17 um. The section was
+rewritten before the layout run, and the rows below say how each finding was answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 30
+
+   * - id
+     - finding
+     - outcome
+     - fix
+     - covered by
+   * - P1
+     - A group can stand several um off its grid point, while the grids left only 1.4 um and 1.5 um
+       under the distance limits.
+     - fixed in the plan
+     - A group now stands within 3 um along one of the eight nearest rows, the placement stage prints
+       the largest offset, and each limit is its cover radius plus 2 um.
+     - The offset printed by the placement stage and ``make check-spares`` on the stitched and the
+       final database (release 1.2's run record).
+   * - P2
+     - The channels between facing macros, about 8 um wide and 84 um tall, get no grid point unless a
+       column happens to fall in them, so cells there are far from every group.
+     - fixed in the plan
+     - A third pass adds a point wherever a sample of the standard-cell area lies farther than 18.4 um
+       from every point, which fills the channels and the strips along the macros.
+     - ``make check-spares`` measures every 1 um sample of every row; ``make check-spares-fails``
+       removes the most isolated group and must report the area limit.
+   * - P3
+     - The 10 um flop limit could not be met by a dense grid over the middle 60% of the units' flops,
+       since flops outside that box relied on the base grid.
+     - fixed in the plan
+     - The first pass covers every flop of ``u_regs`` and ``u_sequencer`` within 11 um, and the limit
+       is 13 um.
+     - ``make check-spares`` names the farthest flop of each unit; ``make check-spares-fails`` removes
+       the groups beside the register file and must report the flop limit.
+   * - P4
+     - The share was a by-product of the grid, with no group count and an unclear denominator.
+     - fixed in the plan
+     - The section gives the expected count and defines the denominator (every instance but macros,
+       taps, fill and decap, spares included). Groups are 16 cells, one flop each, to stay below 2%.
+     - ``make check-spares`` prints the count, the denominator and the share, and fails outside 1% to
+       2%.
+   * - P5
+     - The standard-cell area and the sampling step of the area limit were not defined.
+     - fixed in the plan
+     - Defined as the rows outside the macros' halo and the keep-out, sampled every 1 um along every
+       row.
+     - As P2.
+   * - P6
+     - A ``spare_*`` exception in a later frozen check would let a fix move or resize a spare unseen,
+       and the layers that count as base were not named.
+     - fixed in the plan
+     - A metal-only fix keeps ``base_layers`` (same cells in the same places, fill included) with no
+       exception; ``spare_*`` is only for a check that keeps the netlist.
+     - A later fix's own sign-off; not run for release 1.2, whose frozen check keeps ports, pins,
+       pin order and outline.
+   * - P7
+     - Spare flops with a tied clock are unclocked endpoints, which timing checks could report.
+     - held; checked before routing
+     - None in the plan.
+     - ``signoff run --early`` on release 1.2's stitched database, and the whole sign-off of release
+       1.2 (run record).
+   * - P8
+     - Equivalence, LVS, the gate-level bench and the scan script must accept cells that the RTL lacks.
+     - held; checked by the runs
+     - The scan trace skips spare flops and fails if one is on a chain.
+     - ``make check-scan-shift`` and its planted faults in CI, and the whole sign-off of release 1.2.
+   * - P9
+     - Freeing the spare flops for the tree builder contradicts "untouchable through the clock tree".
+     - fixed in the plan
+     - The section gives the reason (the builder stops at kept flops, ODB-0370) and keeps them again
+       right after the builder call, before any repair.
+     - ``make check-spares`` on the final database requires every spare kept, fixed and of its
+       master.
+   * - P10
+     - The plan did not say which clock leaf and reset a used spare flop takes, and the added load moves
+       that leaf's arrival.
+     - fixed in the plan
+     - A used flop joins a leaf of the register's own clock and gate and takes the unit's synchronized
+       reset through ``and2``; the fix is timed at both corners.
+     - A later fix; no dry-run ECO was made for release 1.2.
+   * - P11
+     - How a used spare flop joins a chain was not said.
+     - fixed in the plan
+     - It stays off the chains, or is threaded between two flops of its own clock, which needs no
+       lockup latch, and the scan shift check runs on that chain.
+     - A later fix; not run for release 1.2.
+   * - P12
+     - Abutted groups put many tied pins on one net, and routing access to their pins was not shown.
+     - held; checked by the runs
+     - None in the plan.
+     - Detailed routing and the routing and DRC checks of release 1.2's sign-off.
+   * - P13
+     - The revision change procedure missed the RTL and model change, several loads of one bit, and
+       that revision 2 changes two bits.
+     - fixed in the plan
+     - The section covers every pin that the bit's net reaches, names bits 4 and 5 for revision 2, and
+       requires the same change to ``REVISION`` in the RTL, the model and the bench.
+     - ``make check-spares`` checks one loaded cell per pair and the value read;
+       ``make check-spares-fails`` unloads bit 2 and must report it.
+   * - P14
+     - A metal-only fix cannot add antenna diodes.
+     - noted
+     - None.
+     - The antenna check of a later fix's sign-off.
+   * - P15
+     - CI stopped before the spares existed.
+     - fixed
+     - CI's flow runs through scan stitching, after the spares are placed, and runs
+       ``make check-spares`` and ``make check-spares-fails``.
+     - CI.
+   * - P16
+     - The grid follows the placer, so a rebuilt database must reproduce the spare places exactly.
+     - noted
+     - A fix starts from the released database, not from a rebuild. The flow repeats exactly at a
+       fixed thread count.
+     - The fresh-clone rebuild of release 1.2 (not yet run).
+   * - P17
+     - A fix the size of revision 1's (27 flops beside the register file) may not find enough spare
+       flops within reach.
+     - noted
+     - None; the groups are one flop each.
+     - ``make check-spares`` gives the distances; the count of groups within reach of the register
+       file is not measured.
+   * - P18
+     - Integrators lacked the spare count and the facts that spare flops are unclocked and off the
+       chains.
+     - fixed
+     - The interface manual's Integration section has a Release 1.2 part with these facts.
+     - Document only.

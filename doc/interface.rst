@@ -324,8 +324,8 @@ descriptor until the sources were reset together.
 Revisions
 ---------
 
-This manual and the Girasol-CHEST specification describe revision 1 of the block, which is release
-1.1. Revision 0 is release 1.0. It has no LATENCY_LIMIT register, its STATUS bit 5 and PARAMETERS
+This manual and the Girasol-CHEST specification describe revision 1 of the block, which releases
+1.1 and 1.2 carry. Revision 0 is release 1.0. It has no LATENCY_LIMIT register, its STATUS bit 5 and PARAMETERS
 bits 7:4 read 0, and writes to offset 0x024 and to STATUS bit 5 have no effect. No port differs
 between the revisions. The rows and paragraphs below are the only parts of this manual that are
 new in revision 1:
@@ -340,6 +340,10 @@ STATUS                    row LATENCY_OVER, and the paragraphs on the comparison
 Collisions and ordering   rows of the LATENCY_LIMIT write and of the LATENCY_OVER clear
 Resets                    LATENCY_LIMIT and LATENCY_OVER in both rows
 ========================= ==================================================================
+
+From release 1.2 on, PARAMETERS bits 7:4 are set by wiring alone. Each bit is taken from one cell
+of a pair of tie cells, a tie-high and a tie-low side by side, so a later release that changes only
+the metal layers can give the field a new value. A reset has no effect on the field.
 
 Integration
 -----------
@@ -470,7 +474,8 @@ clock arrival, which is where the budgets count from.
 The memory macros have a typical view only, which serves at every corner with a 10% derate, early
 and late, from the constraints. Every figure of a path through a macro is therefore an estimate.
 
-The block closes hold with +7.3 ps at FF, its smallest margin (release 1.0). Hold inside a block can
+The block closed hold with +7.3 ps at FF, its smallest margin, in release 1.0, and release 1.2
+reads +0.4 ps at FF (run 16), short of its own +5 ps margin. Hold inside a block can
 read a few picoseconds worse in flat timing at the top than in the block alone, so the SoC top
 should time the instances flat at FF, from the netlist and parasitics, rather than from the timing
 models alone.
@@ -494,3 +499,28 @@ that nothing reads any more, so it changes the base layers as well as the metal 
 metal-only change. Every release 1.0 cell that remains keeps its place, and the 27 new flops join
 the scan chain of their nearest flop. All of them lie beside the register file, so chain 7 holds
 826 flops and the other seven hold 799 each.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is revision 1 (Revisions) on new base layers, built from its own RTL in one flow. It
+carries spare cells and a revision field that the metal layers set, so that the next fix can be
+made in metal alone. For the SoC top it changes the following:
+
+- No port is added, removed or changed. The outline, core, pins, pin order, macro places, keep-out
+  and feed points are those of releases 1.0 and 1.1. The frozen check of sign-off compares the
+  final layout with the released die, core and pins and passes on ports, pins, pin order and
+  outline, so the abstract places as before.
+- Every hand-off view is renewed from release 1.2's final database and replaces release 1.1's,
+  because every standard cell is placed anew. The SoC top times release 1.2 from its own views.
+- Firmware sees release 1.1's registers. PARAMETERS reads revision 1 in both releases.
+- The spare cells are 1,200 cells in 75 groups, 1.76% of the standard cells (run 16; Girasol-CHEST
+  specification, Spare cells and the revision field). Their inputs are tied, their outputs open and the spare flops' clocks
+  tied off, so they are off every clock tree and every scan chain and have no timing path. They add
+  leakage only.
+
+A metal-only fix of release 1.2 rewires spare cells that lie beside the logic it changes and, where
+it changes the register map, the revision field's pairs. It keeps every cell in its place, so the
+base layers of release 1.2 serve the fixed block, and the SoC top needs the new views of the fix but
+no new abstract.
+

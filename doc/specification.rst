@@ -12,6 +12,26 @@ The block is one level, ``chest``, hardened flat on ASAP7 with the metal stack c
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Ports and registers, and what revision 1 added to
 them, are given in the Girasol-CHEST interface manual.
 
+Releases
+--------
+
+================ ========== ===================================================================
+release          revision   layout
+================ ========== ===================================================================
+1.0              0          the first layout from RTL
+1.1              1          a functional ECO on release 1.0's final layout
+1.2              1          new base layers from revision 1's RTL, with spare cells and a
+                            revision field set in metal
+================ ========== ===================================================================
+
+Revision 1 adds the latency limit (LATENCY_LIMIT, and LATENCY_OVER in STATUS) and the revision
+field of PARAMETERS. It entered the sources after the RTL of release 1.0 was frozen, as patches that
+built release 1.1 on release 1.0's layout. Release 1.1's function was signed off on that layout and
+rebuilt from a fresh clone with every database equal (runs 14 and 15), so release 1.2 takes that
+function into the RTL itself and changes nothing else in it but the revision field's tie cells.
+Building release 1.1 means building release 1.0 first, which took 5 h 33 min in run 15, and neither
+release has spare cells, so any later fix of either changes the base layers.
+
 Processing of one PPDU
 ----------------------
 
@@ -327,6 +347,131 @@ the signal demand, and the M7 straps 22%, a layer that signals hardly use. The s
 3% of the supply on each rail; with one M6 pair in every 5.376 um and three straps in each M7
 column, the drop was 3.5% (run 7).
 
+Spare cells and the revision field
+----------------------------------
+
+Release 1.2 carries spare cells, so that a later fix can be made in metal alone, and a revision
+field that such a fix can set. The spares are laid out in groups of 16 cells. The mix follows what
+the revision 1 ECO added to release 1.0 (buffers 78, inverters 45, AO21 37, flops 27, NAND2 25,
+OA211 23, NOR2 19, OA222 16, AND2 12, OR3 12, AOI21 12, OA21 12, OA22 11, XNOR2 10, OAI22 9) and
+what small fixes usually need. The complex gates of that ECO can each be built from two or three
+spares.
+
+======= ======================= ===== ============================================================
+name    cell                    width use
+======= ======================= ===== ============================================================
+tielo   TIELOx1_ASAP7_75t_L     0.162 ties every input of the group
+inv2    INVx2_ASAP7_75t_L       0.216 inversion, short nets
+inv4    INVx4_ASAP7_75t_L       0.324 inversion, longer nets
+buf2    BUFx2_ASAP7_75t_L       0.270 hold delay, fanout split
+buf4    BUFx4_ASAP7_75t_L       0.378 long nets, larger fanout
+nand2   NAND2x1_ASAP7_75t_L     0.324 gating, enables
+nor2    NOR2x1_ASAP7_75t_L      0.324 gating, enables
+and2    AND2x2_ASAP7_75t_L      0.324 synchronous reset, enables
+or2     OR2x2_ASAP7_75t_L       0.324 set terms, merges
+aoi21   AOI21x1_ASAP7_75t_L     0.432 multiplexer halves, AO21 with an inverter
+oai21   OAI21x1_ASAP7_75t_L     0.432 OA21 and OA211 with an inverter
+aoi22   AOI22x1_ASAP7_75t_L     0.540 two-input multiplexers
+oai22   OAI22x1_ASAP7_75t_L     0.540 OA22 and OA222 parts
+xor2    XOR2x1_ASAP7_75t_L      0.648 comparisons, parity
+xnor2   XNOR2x1_ASAP7_75t_L     0.648 comparisons
+flop    SDFHx1_ASAP7_75t_L      1.350 state, the design's own scan flop
+======= ======================= ===== ============================================================
+
+Widths are in um. A group takes 7.236 um of row, 4.590 um in its first row and 2.646 um in the
+second, and 1.954 um2. The flop is the scan flop that the design uses everywhere, so a used spare
+can be threaded into a chain. The design resets its registers synchronously, so a spare flop with
+a reset takes the unit's synchronized reset through ``and2`` on its data input.
+
+Placement
+~~~~~~~~~
+
+The groups are placed after global placement, so that the points beside the register file
+(``u_regs``) and the sequencer (``u_sequencer``), where fixes of control logic land, follow where
+the placer put those units. Repair, legal placement and every later stage place their cells around
+them. The points are chosen in three passes over the standard-cell area, which is the rows outside
+the macros' 2 um halo and the keep-out:
+
+#. every flop of the two units farther than 11 um from every point so far becomes a point;
+#. a grid of 26 um over the core, centred on it, adds each of its points that falls on the
+   standard-cell area and lies more than 13 um from every point of the first pass;
+#. every sample of the area, 1 um apart along rows about 1 um apart, farther than 18.4 um from
+   every point so far becomes a point. These fill the channels between facing macros and the
+   strips along the macros and the core edge that the grid misses.
+
+A group lies in two adjacent rows, ``tielo`` to ``oai22`` in the first and ``xor2`` to ``flop`` in
+the second, centred on its point, its cells abutted and fixed. It takes the free span nearest its
+point within 3 um along one of the eight nearest rows that reach it, and stays one site clear of
+the taps, whose padding the legal placer checks. On release 1.0's floorplan with release 1.2's
+netlist this gave 75 groups (29 for the flops, 28 on the grid and 18 for the rest of the area) and
+1,200 cells, 1.76% of the standard cells of the final layout (run 16).
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flop's clock, data, scan input and scan enable included, is tied to
+the group's own ``tielo`` cell, and every output is open. The flops' clocks are tied off rather
+than put on the tree. On the tree each spare flop would be a sink that the builder balances and
+loads, and that toggles at every edge for no use, and a fix would move its leaf's skew anyway. A
+tied-off flop holds a constant that nothing reads, and its data pin is an unclocked endpoint in
+timing. A fix that uses a flop joins its clock pin to a leaf net of the register's own clock and
+gate (for a register of ``u_regs``, an ``aclk`` leaf), and is timed at both corners as part of the
+fix, since the added load moves that leaf's arrival.
+
+Spare flops stay off the scan chains. A fix that uses one leaves it off the chains unless it also
+cuts a chain between two flops of the same clock and threads the spare in, which needs no lockup
+latch; the scan shift check then runs on the changed chain.
+
+From the moment they are placed the spares and their tie nets are kept (``dont_touch``) and fixed,
+so that repair, legal placement, the clock tree stage and the ECO stages pass them over. The tree
+builder stops at kept flops (ODB-0370), even with their clocks tied, so the tree stage releases the
+spare flops for the builder call alone and keeps them again before any repair. Legal placement
+pads every cell by one site on each side, and the groups, abutted by design, are left out of that
+padding. Scan stitching leaves the spare flops off the chains.
+
+Names are ``spare_gNN_KIND`` for a cell (``spare_g07_nand2``), and ``spare_gNN_tie`` for the tie net
+of group NN. A metal-only fix keeps every cell in its place, so its frozen check keeps the base
+layers (same cells, same places, fill included) with no exception. A check that keeps the netlist
+lists the used spares and their tie nets under ``spare_*``.
+
+The revision field
+~~~~~~~~~~~~~~~~~~
+
+PARAMETERS bits 7:4 come from four pairs of kit tie cells in ``chest_revision``, one TIEHIx1 and
+one TIELOx1 for each bit (``u_regs.u_revision.field[N].u_high`` and ``.u_low``). Each bit is wired
+to one cell of its pair and the other cell's output is open. Synthesis keeps the cells (``keep``),
+the placement stage keeps them and their nets before it repairs tie fanout, and it places the four
+pairs abutted in one row beside the read multiplexer that loads them. The read path takes the bits
+as nets, so no constant is folded into its logic. Release 1.2 reads revision 1, because its
+function and register map are those of revision 1. A reset has no effect on the field.
+
+A metal-only fix sets bit N by cutting the wire from every pin that the bit's net reaches to the
+used cell of pair N and joining those pins to the other cell of the pair, which lies beside it. No
+cell is added or moved. Revision 2 changes bits 4 and 5. The RTL gets the same change as the
+``REVISION`` parameter of ``chest_revision``, and the reference model and the bench get the new
+value, so that the equivalence check and the bench's PARAMETERS check judge the changed layout.
+
+Limits
+~~~~~~
+
+``make check-spares`` reads a placed or routed database and fails when one of these is not met:
+
+=============================================================== =========================
+figure                                                          limit
+=============================================================== =========================
+spare cells, share of the standard cells (every instance but    1% to 2%
+macros, taps, fill and decap, spares included)
+largest distance from a flop of ``u_regs`` or ``u_sequencer``   13 um
+to the centre of the nearest group
+largest distance from a sample of the standard-cell area, 1 um  21 um
+apart along every row, to the centre of the nearest group
+=============================================================== =========================
+
+Each distance limit is the radius of its pass plus 2 um for a group that stands off its point,
+rounded up. The check also requires every group to be complete, of the listed cells, kept, fixed,
+outside the halos and the keep-out, with every input on its own tie net and every output open, and
+the revision pairs to be abutted, kept and fixed and to read the expected value.
+
 Schedule and interlocks
 -----------------------
 
@@ -436,28 +581,42 @@ register                       why no legal test shows the lost reset
                                that token loads them again.
 ============================== ===============================================================
 
-The run ``signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants`` caught 28 of
-the 30 mutants drawn over all modules and 20 of the 20 in control logic. These two, mutants 20 and 8
-of its draw, were the survivors.
+The check on revision 1's RTL, ``signoff run signoff/chest.toml --only
+lock,design,bench,coverage,mutants``, leaves these two as its survivors, mutants 7
+(``out_token``) and 20 (``fetch_valid``) of its draw, as the same check on release 1.0's RTL did.
+``make prove-survivors`` proves each equivalent to the RTL, with no bound, in a miter of two copies
+of a scope. The units outside the scope and the memories are removed, so their outputs become inputs
+shared by both copies and their inputs are compared with the scope's outputs. Both copies start from
+one arbitrary state. The miter generates its inputs as the interface manual allows and assumes
+nothing else: ``scan_en`` and ``scan_mode`` are 0, ``aclk`` rises on alternate ``clk`` edges in
+either phase, and each reset is held low for at least four cycles of its own clock whenever it is
+asserted, at power-on too. No handshake rule is imposed at any port. Every output of the scope is
+equal in every cycle, at an FFT_WIDTH of 11.
 
-The same check on revision 1's RTL leaves two other survivors, mutants 20 and 27 of its draw.
-Mutant 27 (``clear_bits != 6'd0`` stuck at 1 in ``chest_regs``) is proved equivalent to the
-revision 1 RTL by ``make prove-survivors``. The proof is a miter of two copies of the register file
-and the sequencer with the reset synchronizers. The other units and the memories are removed, so
-their outputs become inputs shared by both copies and their inputs are compared with the scope's
-outputs. Both copies start from one arbitrary state once both resets have reached their
-synchronizers. The inputs are constrained only as the interface manual allows: ``scan_en`` and
-``scan_mode`` are 0, ``aclk`` rises on alternate ``clk`` edges in either phase, and each reset is
-held low for at least four cycles of its own clock whenever it is asserted. No handshake rule is
-assumed at any port. Every output of the scope, the AXI4-Lite read data included, is equal in every
-cycle, and the proof is unbounded (ABC signal correspondence followed by PDR) at an FFT_WIDTH of
-11. With the same term stuck at 0 the proof ends in a counterexample of 17 cycles, in which a write
-of 1 to LATENCY_OVER clears the bit in the original alone.
+========================= =========================================== ======== ===================
+mutant                    scope                                       result   counterpart
+========================= =========================================== ======== ===================
+20, ``fetch_valid``       register file, sequencer, cancellation,     proved,  reset value 1:
+                          reset synchronizers                         60 s     counterexample at
+                                                                               step 10
+7, ``out_token``          the engine's top logic, twiddle unit 2,     proved,  reset value 1:
+                          stages 3 and 4, reset synchronizers         42 s     counterexample at
+                                                                               step 7
+27 of release 1.1's draw, register file, sequencer, reset             proved,  stuck at 0:
+``clear_bits != 0`` stuck synchronizers                               6 s      counterexample at
+at 1                                                                           step 19
+========================= =========================================== ======== ===================
 
-Mutant 20 (``read_first`` stuck at 1 in ``chest_sequencer``) is not proved. Its scope must hold
-the sequencer, the cancellation, the transform engine, the tap truncation and the read-out, because
-the argument rests on the engine's 1,042 cycles from the first input of a block to its last
-output: while a user's read stream is past its first tone, no inverse block of that user can end.
-The miter of that scope (5,513 flop bits a copy) was not decided within the 600 s of ``make
-prove-read-first``, nor within 1,500 s in one longer trial, and its stuck-at-0 counterpart was not
-decided either, so mutant 20 remains a reasoned survivor.
+The proofs run ABC's signal correspondence and then PDR. For the first two the correspondence looks
+four cycles deep, since their equivalence rests on the four-cycle reset. The ``out_token`` proof
+also checks, as a second property of the same run, that stage 3's block attributes differ between
+the copies only while stage 3 is idle, which the correspondence needs to keep the stage's datapath
+equal. ``make prove-survivors-fails`` runs the counterparts, each a mutant of the same register
+that a reset does expose, and each must end in a counterexample at the scope's outputs.
+
+Mutant 20 of release 1.1's draw (``read_first`` stuck at 1 in ``chest_sequencer``) is not drawn by
+the check on revision 1's RTL and is still not proved. Its scope must hold the sequencer, the
+cancellation, the transform engine, the tap truncation and the read-out, because the argument rests
+on the engine's 1,042 cycles from the first input of a block to its last output: while a user's read
+stream is past its first tone, no inverse block of that user can end. ``make prove-read-first``
+ends undecided after 600 s, as does its stuck-at-0 counterpart, so it remains a reasoned survivor.

@@ -29,6 +29,7 @@ run RTL and change                  stage     WNS (ps) TNS (ps) hold (ps) overfl
 12e b53d62d, clean rebuild, pass e  sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
 13  b052679, release 1.0            sign-off  +15.6    0        +7.3 (FF) 0        0       66,906 8,654 (p)
 14c e08c149, release 1.1 ECO        sign-off  +14.8    0        +7.0 (FF) 0        0       67,208 8,688 (p)
+16  release 1.2, spare cells       sign-off  +23.0    0        +0.4 (FF) 0        0       68,147 8,830 (p)
 === =============================== ========= ======== ======== ========= ======== ======= ====== ============
 
 The commits that runs 10 to 12 name (4e11256, a08adb6, c0979d8, ac491b5, b53d62d and, for the
@@ -69,3 +70,6 @@ Records
 - ``15_release_1_1_fresh_clone.rst``: ``make signoff`` on a fresh clone of the release 1.1 commit,
   release 1.0 and the ECO rebuilt byte-equal to run 14, both sign-offs with the release bars, and
   release 1.1.
+- ``16_release_1_2.rst``: release 1.2 from its own RTL with spare cells and the revision field,
+  the pins from the released die, the sign-off with the release bars, and the hold margin at FF
+  that it misses.

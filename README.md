@@ -9,69 +9,79 @@ detector. It is one flat level, `chest`, on ASAP7 with the metal stack cut at M7
 
 ![placed cells by unit](doc/images/units.png)
 
-Release 1.0 after routing, drawn by `make unit-image` (`flow/scripts/unit_image.py` on the final
-database of run 13; byte for byte the picture of run 12 pass e): standard cells coloured by the unit
-of their nearest registers, clock cells grey, the ten macros outlined with their names, the M7 feed
-columns faint, and the keep-out hatched at the south-east corner.
+Release 1.2 after routing, drawn by `make unit-image` (`flow/scripts/unit_image.py` on the final
+database of run 16): standard cells coloured by the unit of their nearest registers, clock cells
+and the spare groups grey, the ten macros outlined with their names, the M7 feed columns faint,
+and the keep-out hatched at the south-east corner.
 
 ## Status
 
+### Release 1.2
+
+Release 1.2 is revision 1, release 1.1's function and register map, on new base layers built from
+its own RTL in one flow. It keeps release 1.0's outline, core, pins, pin order, macro places, power
+grid, feed points and keep-out, and adds spare cells and a revision field that the metal layers set
+(specification, Spare cells and the revision field; interface manual, Release 1.2).
+
+Run 16 built release 1.2 in the working checkout at 8 threads and signed it off
+(`runs/16_release_1_2.rst`): `SIGNOFF PASS chest: 29 passed` with `--record`, then `SIGNOFF PASS
+chest: 30 passed` with `--release`, and 10 of 10 own checks passed. The frozen check passes 4 of 4
+against the released die, and the abstract LEF is byte-equal to release 1.0's and 1.1's by its md5.
+**Release 1.2 is not released yet**: its hold at FF is +0.4 ps against the +5 ps margin that it must
+keep, and `make signoff` on a fresh clone has not been run. The figures below are run 16's, built
+from the content of commit 6bc9976 (the sign-off configuration and own checks as committed with
+this README).
+
+| target | requirement | release 1.2 (run 16) | source |
+|---|---|---|---|
+| clock | 1.0 GHz at SS, setup at least +10 ps | +23.0 ps at SS, +126.0 at TT, +159.6 at FF (func); shift +4.808 ns | sign-off |
+| hold | at least +5 ps at SS and FF, both modes | +9.1 ps (SS), +3.6 (TT), **+0.4 (FF), missed**, func and shift alike | sign-off |
+| ports, pins, outline | release 1.0's | frozen check 4 of 4; LEF md5 equal to release 1.0's | sign-off, run 16 |
+| spare cells | about 1% to 2%, grid denser at the register file and sequencer | 75 groups, 1,200 cells, 1.76% of 68,147, 146.5 um2; flops within 7.06 um (`u_regs`) and 11.27 um (`u_sequencer`), area within 18.29 um | `make check-spares` |
+| revision field | reads 1, set in metal | reads 1 from the tie-cell pairs; PARAMETERS checked by the bench | `make check-spares`, bench |
+| static IR drop | at most 3% a rail | 2.25% (15.7 mV) | sign-off |
+| SLVT share | at most 28% | 7.3% of 67,722 cells | `scripts/check_vt_share.tcl` |
+| clock slew, port skew | sign-off limits | 25.8 ps at TT; 36.4 ps | sign-off |
+| layers, keep-out, abstract | nothing above M7, nothing in the keep-out | `make check-gds` and `make check-lef` pass | own checks |
+| scan shift | every chain | eight chains of 802 to 803 flops; 75 spare flops off the chains | `scripts/check_scan_shift.sh` |
+| four-state reset, latency | met; at most 15,000 cycles | passes; 14,415 cycles | own check; bench |
+| function | bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.76%; 28 of 30 mutants; survivors 7 and 20 proved equivalent | sign-off; `make prove-survivors` |
+| power | | 68.86 mW on the workload at TT | sign-off |
+
+Open items of release 1.2:
+
+- Hold at FF misses its margin (+0.4 ps, from `scan_in[7]` into chain 7, then `s_axi_wdata`
+  inputs at +1.3 to +2.6 ps). The flow's last hold repair times both corners in one session,
+  which read +6.5 ps; the fast corner has to be timed and repaired in a session of its own.
+- `make signoff` on a fresh clone of a release 1.2 commit has not been run; run 16 was stopped
+  and resumed twice, once by hand in the routing of the changed nets.
+- The frozen check's start DEF holds the ten macros' places too, because the check stops on a start
+  that holds no cell.
+- No dry-run metal-only fix has used the spares or the revision field, and the ECO layout stages
+  have not been run on release 1.2's database.
+- Mutant 20 of release 1.1's draw (`read_first`) stays undecided (`make prove-read-first`).
+- LATENCY_OVER misses a latency of 2^32 cycles or more, which wraps (interface manual, STATUS).
+- Local CI on a clone of d0ad9f2 passed 14 of 14 steps in 21 min 5 s beside the layout run; the
+  survivor proofs added since take about 5 minutes more.
+
 ### Release 1.1
 
-Release 1.1 adds register LATENCY_LIMIT at 0x024, STATUS bit 5 LATENCY_OVER and the PARAMETERS
-revision field (interface manual, Revisions), made as an ECO on release 1.0's final database.
-
-**Release 1.1 is commit ac0b6ab** (named by its commit; the repository holds no tag). Run 15 is one
-`make signoff RELEASE=1 NUM_CORES=8` on a fresh clone of ac0b6ab with `build/` linked to an empty
-folder, run once and not resumed (`runs/15_release_1_1_fresh_clone.rst`). It rebuilt release 1.0
-and the ECO, every database byte-equal to run 14 pass c's, which was built in another checkout
-from the same start, so the ECO stages have been run twice with equal results. Both sign-offs ran
-with the release bars: `SIGNOFF PASS chest: 29 passed` and `SIGNOFF PASS chest-eco: 30 passed`
-(not applicable: antenna, rebuilt, levels, faults), each record check equal to the committed
-`runs/signoff.csv`, and every own check of both releases passed. The release 1.1 configuration
-includes the same limits as release 1.0 and freezes release 1.0's ports, pins, pin order, outline,
-placement and clock tree, with the swept cells and the added flops listed as exceptions. The
-figures below are run 15's, at commit ac0b6ab; later commits leave both builds as they are.
-
-| target | requirement | release 1.1 | source |
-|---|---|---|---|
-| clock | 1.0 GHz at SS, setup at least +10 ps | +14.8 ps at SS, +123.6 at TT, +169.8 at FF (func); shift +4.808 ns | run 15, sign-off |
-| hold | at least +5 ps at SS and FF, both modes | +18.8 ps (SS), +12.4 (TT), +7.0 (FF), func and shift alike | run 15, sign-off |
-| ECO size | cells_added at most 540 (1.5 times the estimate of 360) | 393 added, 91 removed | run 15, sign-off goals |
-| cells moved | 0 | 0 | run 15, sign-off goals and frozen |
-| nets rerouted | recorded | 1,374 | run 15, sign-off goals |
-| static IR drop | at most 3% a rail | 2.26% (15.8 mV), as release 1.0 | run 15, sign-off |
-| SLVT share | at most 28% | 7.4% of 66,866 cells | run 15, `scripts/check_vt_share.tcl` |
-| clock slew, port skew | sign-off limits | 35.6 ps at TT; 32.0 ps | run 15, sign-off |
-| layers, keep-out, abstract | nothing above M7, nothing in the keep-out | `make check-gds` and `make check-lef` pass; the LEF is byte-equal to release 1.0's | run 15 |
-| scan shift | every chain of the ECO netlist | eight chains of 799 to 826 flops shifted through | run 15, `scripts/check_scan_shift.sh` |
-| four-state reset | met | passes on the patched RTL | run 15, `scripts/check_reset_x.sh` |
-| function | bench, coverage, mutants | 12 runs pass; lines 100%, branches 99.76%; 28 of 30 mutants and 20 of 20 in control logic; survivor 27 proved equivalent, survivor 20 undecided | run 15, sign-off; `make prove-survivors` |
-| power | | 68.82 mW on the workload at TT (release 1.0: 68.80) | run 15, sign-off |
-
-![release 1.1 against release 1.0](doc/images/eco_cells.png)
-
-Release 1.1's cells against release 1.0's, drawn by `make eco-image` from run 14c's final
-database, which is byte-equal to run 15's: added cells red, removed cells blue, fillers and decaps
-aside.
-
-Open items of release 1.1:
-
-- Mutant 20 of the mutation check (`read_first` stuck at 1 in the sequencer) survives, reasoned
-  unobservable but not proved: `make prove-read-first` ends undecided after 600 s. Mutant 27 is
-  proved equivalent (`make prove-survivors`, in CI).
-- LATENCY_OVER misses a latency of 2^32 cycles or more, which wraps (interface manual, STATUS).
-- A comment in `eco/rtl.patch` places the latency comparison on the cycle after the last word; it
-  runs in the second cycle after it. The patched RTL drives the ECO's layout, so the comment
-  waits for the next RTL change.
-- CI is not near 20 minutes on this machine, which is about half as fast as the one that gave
-  19 min: 37 min on the landing before run 15, and 46 min 24 s (17 of 17 steps passed) in a local
-  run of `.ci/run` on a fresh clone of cef8845 with an empty HOME. The flow to scan stitching is
-  24 min of it.
+**Release 1.1 is commit ac0b6ab.** It is revision 1 made as a functional ECO on release 1.0's final
+database, and its ECO machinery (the patches under `eco/`, `make release-1.1`, its own sign-off
+configuration) lives at that commit; on the main line the patches are folded into the sources and
+the ECO layout stages take the fixed RTL from `ECO_RTL`. Run 15 was one `make signoff RELEASE=1
+NUM_CORES=8` on a fresh clone of ac0b6ab: `SIGNOFF PASS chest: 29 passed` and `SIGNOFF PASS
+chest-eco: 30 passed` with the release bars, every own check of both releases passed, and every
+database was byte-equal to run 14 pass c (`runs/15_release_1_1_fresh_clone.rst`). Its figures at SS
+were setup +14.8 ps and hold +18.8 ps (+7.0 ps at FF), drop 2.26%, 68.82 mW at TT and 7.4% SLVT.
+To rebuild it, check out ac0b6ab in a fresh clone, link `build/` to an empty folder and run
+`make signoff RELEASE=1 NUM_CORES=8` (5 h 33 min in run 15, since it builds release 1.0 first).
 
 ### Release 1.0
 
-**Release 1.0 is commit b052679** (named by its commit; the repository holds no tag). Run 13 is one `make signoff NUM_CORES=8` on a
+**Release 1.0 is commit b052679** (named by its commit; the repository holds no tag). To rebuild
+it, check out b052679 in a fresh clone, link `build/` to an empty folder and run `make signoff
+NUM_CORES=8`. Run 13 is one `make signoff NUM_CORES=8` on a
 fresh clone of b052679 with `build/` linked to an empty folder, run once and not resumed: 1 h 38 min
 of wall time, exit status 0, `SIGNOFF PASS chest: 29 passed` (not applicable: nothing frozen, no
 antenna rules in the kit, no rebuilt view, no hardened sub-block, no planted fault listed), the
@@ -141,9 +151,11 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the integration test: model tests, case check, the proof of the cancellation's constant bits, function sign-off with coverage and mutants, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset and SLVT checks, each own check also shown failing on a planted fault (about 19 minutes on this machine) |
-| `make signoff` | the level from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, each also failing on a planted fault; beside it release 1.1 (`make release-1.1`), and after it release 1.1's sign-off and the same own checks on it, with the planted faults of the patched testbench. Release 1.0's sign-off runs while the ECO is built, on the cores that the ECO leaves; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` runs both sign-offs with the release bars (`--release`) |
-| `make prove-survivors` | the equivalence proof of release 1.1's surviving mutant 27 against the patched RTL; `make prove-survivors-fails` shows the proof ending in a counterexample on the stuck-at-0 mutant, and `make prove-read-first` is the undecided attempt on mutant 20 |
+| `bash .ci/run` | the integration test: model tests, case check, the proof of the cancellation's constant bits, function sign-off with coverage and mutants, the survivor proofs, the flow through scan stitching, early sign-off, the floorplan, scan shift, reset, SLVT and spare-cell checks, each own check also shown failing on a planted fault |
+| `make signoff` | release 1.2 from the checkout to GDS and the hand-off views, the whole `signoff run signoff/chest.toml`, and the own checks: layers and keep-out on the GDS, the abstract LEF, floorplan and utilization, scan shift through every chain of the final netlist, four-state reset, SLVT share, spare cells and revision field, the testbench on its planted faults, and each check failing on a planted fault; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` runs the sign-off with the release bars (`--release`) |
+| `make check-spares`, `make check-spares-fails` | the spare cells and the revision field of the stitched database (or `SPARES_ODB`): groups, ties, kept and fixed cells, share, distances and the revision value; the second plants four faults, each of which must be reported |
+| `make bench-fails` | the testbench on nine planted faults of the RTL, each of which a listed run must catch (about 11 minutes) |
+| `make prove-survivors` | the equivalence proofs of surviving mutants; `make prove-survivors-fails` shows each proof ending in a counterexample on a mutant that is observable, and `make prove-read-first` is the undecided attempt on release 1.1's mutant 20 |
 | `make gds` | synthesis to the routed, filled, repaired and extracted GDS under `build/flow` |
 | `make views` | the hand-off views under `build/flow/views` (below) |
 | `make timing`, `make final-shift` | placed timing in both modes; shift-mode timing of the final design |
@@ -151,10 +163,8 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it is signed
 | `make check-cancel-constants` | the SAT proof that the carry-save bits left out of the cancellation's registers are constant at widths 11 to 14 |
 | `python3 model/generate_cases.py` | the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants` | function sign-off |
-| `make release-1.1` | release 1.1: the patched sources under `build/eco`, their synthesis, the ECO stages on release 1.0's final database, and the final database and views under `build/eco/flow` |
-| `make eco-image` | release 1.1 against release 1.0: added cells red, removed cells blue |
-| `make eco-bench-fails` | the patched testbench on six planted faults of the patched RTL and on release 1.0's RTL, each of which it must catch |
-| `signoff run signoff/chest_eco.toml` | release 1.1's sign-off, with the same limits and a frozen table against release 1.0's final database |
+| `make frozen-def FROZEN_ODB=... FROZEN_SOURCE=...` | writes `signoff/chest_frozen.def`, the released die, core, pins and macro places that the floorplan takes its pins from and the frozen check starts from (written from release 1.0's floorplan database, commit b052679) |
+| `make eco-release ECO_RTL=... ECO_CHANGED=...` | a functional ECO on release 1.2's final database: synthesis of the fixed RTL, the changed registers' cones copied in, scan, placement, routing, fill and repair, the final database and views under `build/eco/flow`; `make eco-image` draws it against the release |
 
 Hand-off views, all built by `make views` from the final database and never committed:
 
@@ -179,11 +189,10 @@ build's date, so a new checkout rebuilds only the stages whose inputs changed.
 
 ## Documents
 
-- `doc/specification.rst`: processing, memories, number formats, the transform, clocks and resets,
-  floorplan, power grid, the schedule and the cycle budget.
+- `doc/specification.rst`: releases, processing, memories, number formats, the transform, clocks and
+  resets, floorplan, power grid, spare cells and the revision field, the schedule and the cycle
+  budget.
 - `doc/interface.rst`: ports, registers, collisions, resets and integration notes for the SoC top.
 - `doc/design_review.rst`: findings of the plan's reviews and what covers each.
-- `eco/`: release 1.1 as patches to the RTL, testbench and reference model of release 1.0, and the
-  registers whose next state it changes.
 - `runs/runs.rst`: the table of runs and a record of each run that decided something;
   `runs/signoff.csv` holds the figures of the latest whole sign-off.
