@@ -151,10 +151,13 @@ Open and failed
 
 - Hold at FF is +0.4 ps by sign-off, against the margin of +5 ps that release 1.2 must keep, and
   +3.6 ps at TT. The worst path runs from ``scan_in[7]`` to the scan input of
-  ``u_capture.sum_stage_index[4]`` (the first flop of chain 7), with ``s_axi_wdata`` inputs into the
-  register file next (+1.3 to +2.6 ps). The flow's final stage read +6.5 ps at FF in a session
-  that loads both corners, and its last hold repair works from the same session, so it saw
-  nothing to repair. Sign-off's help names this: with several corners loaded the fast corner can
+  ``u_capture.sum_stage_index[4]`` (the first flop of chain 7), with ``desc_data`` and
+  ``tone_symbol`` inputs into ``u_capture`` next (+1.3 to +2.6 ps). The flow's final stage read
+  +6.5 ps at FF in a session that loads both corners, and its last hold repair works from the same
+  session, so it saw nothing to repair. The final database timed by the flow's own scripts with the
+  fast corner alone (libraries, constraints and parasitics as in the final stage) gives +1.8 ps on
+  the same path and 9 endpoints under 5 ps, every one of them fed from an input port into
+  ``u_capture``. Sign-off's help names this: with several corners loaded the fast corner can
   get the slow delays. The fix is to time and repair the fast corner in a session of its own; it
   has not been made, and no attempt at this margin has been run yet. Sign-off passes, since its
   bar is 0.

@@ -50,8 +50,8 @@ this README).
 
 Open items of release 1.2:
 
-- Hold at FF misses its margin (+0.4 ps, from `scan_in[7]` into chain 7, then `s_axi_wdata`
-  inputs at +1.3 to +2.6 ps). The flow's last hold repair times both corners in one session,
+- Hold at FF misses its margin (+0.4 ps, from `scan_in[7]` into chain 7, then `desc_data` and
+  `tone_symbol` inputs into `u_capture` at +1.3 to +2.6 ps). The flow's last hold repair times both corners in one session,
   which read +6.5 ps; the fast corner has to be timed and repaired in a session of its own.
 - `make signoff` on a fresh clone of a release 1.2 commit has not been run; run 16 was stopped
   and resumed twice, once by hand in the routing of the changed nets.
