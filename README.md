@@ -61,8 +61,9 @@ Open items of release 1.2:
   have not been run on release 1.2's database.
 - Mutant 20 of release 1.1's draw (`read_first`) stays undecided (`make prove-read-first`).
 - LATENCY_OVER misses a latency of 2^32 cycles or more, which wraps (interface manual, STATUS).
-- Local CI on a clone of d0ad9f2 passed 14 of 14 steps in 21 min 5 s beside the layout run; the
-  survivor proofs added since take about 5 minutes more.
+- CI: a local run of `.ci/run` on a fresh clone of b5ef6f1 with an empty HOME passed 14 of 14
+  steps in 23 min 13 s (the survivor proofs 4 min 25 s of it), against the aim of about 20
+  minutes; release 1.1's landing took 46 min 24 s.
 
 ### Release 1.1
 
