@@ -45,12 +45,14 @@ tone_index      in    9      tone index k on the 512-tone grid, 0 to 511
 tone_last       in    1      the last tone of the PPDU
 =============== ===== ====== ==============================================================
 
-``tone_ready`` is high only when all of these hold: the core is out of reset, a descriptor is held
-in the next-PPDU set, the despread memory is free, and no tone was accepted in the previous cycle.
-The block therefore accepts at most one tone every two cycles, and a source may offer a tone in
-every cycle. After a tone with ``tone_last`` is accepted, ``tone_ready`` stays low until the
-despread memory has been read for the last time by that PPDU (the last inverse transform of its
-third round) and the descriptor of the following PPDU has arrived.
+``tone_ready`` is high exactly when all of these hold: the core is out of reset, a descriptor is
+held in the next-PPDU set, the despread memory is free, and no tone was accepted in the previous
+cycle. The memory counts as free from the cycle in which the previous PPDU frees it until a tone
+with ``tone_last`` is accepted, so it stays free while the tones of a PPDU arrive. The block
+therefore accepts at most one tone every two cycles, and a source may offer a tone in every cycle.
+After a tone with ``tone_last`` is accepted, ``tone_ready`` stays low until the descriptor of the
+following PPDU has arrived and the despread memory is free, in cycle 512 x ``N_USERS`` of that
+PPDU's third round (Girasol-CHEST specification, Schedule and interlocks).
 
 The symbols of one PPDU arrive in order, 512 tones each, and the tones within a symbol may come in
 any order. The PPDU has exactly ``512 x N_LTF`` tones, and the last one carries ``tone_last``.
@@ -69,8 +71,9 @@ desc_last       in    1      the last beat of the descriptor
 
 A descriptor is seven beats long. ``desc_ready`` is high while the core is out of reset and the
 next-PPDU set is empty. The set is filled when a descriptor's seventh beat is accepted without a
-framing error, and it is emptied when that PPDU's first round starts (the set is then copied to the
-active set). Beats are accepted one a cycle while the set is empty.
+framing error, and it is emptied at the edge that begins that PPDU's first round, so ``desc_ready``
+is high in the round's first cycle (the set is then copied to the active set). Beats are accepted
+one a cycle while the set is empty.
 
 ==== ================ =================================================================
 beat bits             field
@@ -97,6 +100,10 @@ these is true:
 - the seventh beat has ``desc_last`` low; beats are then discarded up to and including the next beat
   with ``desc_last`` high, and counting starts again after it;
 - the LTF code is 3, or ``N_LTF`` is less than ``N_USERS``.
+
+After a framing error the tones that follow are paired with the next descriptor accepted without a
+framing error, so tones and descriptors stay out of step until ``rst_n`` resets the block and both
+sources together (Resets).
 
 Estimate output (east)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -198,25 +205,35 @@ unless a latency exceeds 65,535 cycles.
 STATUS
 ~~~~~~
 
-=== ================= ====== ==============================================================
-bit name              access set by
-=== ================= ====== ==============================================================
-0   DESPREAD_SAT      W1C    a despread accumulation saturated
-1   ENGINE_SAT        W1C    the cancellation output, a butterfly or a twiddle product
-                             saturated
-2   TONE_COUNT        W1C    a PPDU's last tone was accepted with a tone count other than
-                             ``512 x N_LTF``
-3   SYMBOL_INDEX      W1C    a tone's symbol differs from the symbol in progress, or is not
-                             below ``N_LTF``
-4   DESC_FRAMING      W1C    a descriptor had a framing error
-5   LATENCY_OVER      W1C    a PPDU's latency, modulo 2^32 as LAST_LATENCY gives it, was
-                             above LATENCY_LIMIT
-8   CAPTURE_BUSY      RO     the despread memory holds a PPDU that its third round has not
-                             finished reading
+=== ================= ====== ================================================ ===================
+bit name              access set by                                           set at the end of
+=== ================= ====== ================================================ ===================
+0   DESPREAD_SAT      W1C    a despread accumulation saturated                cycle e+5
+1   ENGINE_SAT        W1C    the cancellation output, a butterfly or a        a cycle of the
+                             twiddle product saturated                        round in which it
+                                                                              saturates
+2   TONE_COUNT        W1C    a PPDU's last tone was accepted with a tone      cycle e+2
+                             count other than ``512 x N_LTF``
+3   SYMBOL_INDEX      W1C    a tone's symbol differs from the symbol in       cycle e+2
+                             progress, or is not below ``N_LTF``
+4   DESC_FRAMING      W1C    a descriptor had a framing error                 cycle e+1
+5   LATENCY_OVER      W1C    a PPDU's latency, modulo 2^32 as LAST_LATENCY    cycle A+2
+                             gives it, was above LATENCY_LIMIT
+8   CAPTURE_BUSY      RO     a PPDU's tones are in the despread memory, from
+                             the second cycle after its first tone is
+                             accepted until the memory is free for the next
+                             PPDU. Between PPDUs sent back to back it is 0
+                             for two cycles only.
 9   ENGINE_BUSY       RO     a PPDU is in its rounds
-10  READOUT_BUSY      RO     estimate words of a PPDU are waiting or being sent
+10  READOUT_BUSY      RO     estimate words of a PPDU are waiting or being
+                             sent
 11  DESC_FULL         RO     the next-PPDU set holds a descriptor
-=== ================= ====== ==============================================================
+=== ================= ====== ================================================ ===================
+
+In the last column, e is the ``clk`` cycle in which the tone or beat that shows the event is
+accepted. For DESC_FRAMING that is the beat that carries a misplaced ``desc_last``, or else the
+seventh beat, which shows a missing ``desc_last``, the LTF code and the user count. For TONE_COUNT
+it is the last tone. Cycle A of LATENCY_OVER is given below.
 
 The symbol in progress is the number of tones already accepted for the PPDU, divided by 512. A tone
 whose symbol is at or above ``N_LTF`` is accepted and counted but not written, and if it carries
@@ -228,14 +245,14 @@ begins at the edge at which ``s_axi_bvalid`` rises for that write. The bit is cl
 that cycle if it holds 1 from that edge or earlier. An event in any later cycle sets the bit again
 as usual.
 
-A PPDU's ``est_last`` word is accepted in ``clk`` cycle A. LAST_LATENCY takes the PPDU's latency at
-the end of cycle A+1, as in revision 0. It is a 32-bit count that wraps at 2^32, like PPDU_COUNT.
-In cycle A+2 the core compares LAST_LATENCY with the LATENCY_LIMIT value held in that cycle,
-zero-extended, and sets LATENCY_OVER at the end of the cycle if LAST_LATENCY is greater. A latency
-equal to the limit leaves the bit clear. A STATUS read whose address is accepted at or before the
-edge that ends cycle A+2 returns LATENCY_OVER without this PPDU's result, and a read accepted at a
-later edge returns 1 if the PPDU set it. If the core is in reset in cycle A+1 or A+2, the
-comparison is dropped and the bit is not set.
+A PPDU's ``est_last`` word is accepted in ``clk`` cycle A. PPDU_COUNT counts the PPDU and
+LAST_LATENCY takes its latency at the end of cycle A+1, as in revision 0. LAST_LATENCY is a 32-bit
+count that wraps at 2^32, like PPDU_COUNT. In cycle A+2 the core compares LAST_LATENCY with the
+LATENCY_LIMIT value held in that cycle, zero-extended, and sets LATENCY_OVER at the end of the cycle
+if LAST_LATENCY is greater. A latency equal to the limit leaves the bit clear. A STATUS read whose
+address is accepted at or before the edge that ends cycle A+2 returns LATENCY_OVER without this
+PPDU's result, and a read accepted at a later edge returns 1 if the PPDU set it. If the core is in
+reset in cycle A+1 or A+2, the comparison is dropped and the bit is not set.
 
 The comparison uses the wrapped count, which is a known limitation. A PPDU held up for 2^32 + 5
 cycles (about 4.3 s of ``est_ready`` low) reads 5 in LAST_LATENCY and leaves LATENCY_OVER clear at
@@ -259,8 +276,8 @@ flight
 COMMIT written while a PPDU is in flight          the PPDU keeps the configuration that it latched;
                                                   the pending set applies from the next PPDU whose
                                                   first round starts after the commit
-COMMIT in the same ``clk`` cycle as a first       that PPDU latches the pending set from before the
-round start                                       commit
+COMMIT whose ``s_axi_bvalid`` rises at the edge   that PPDU latches the pending set from before the
+that begins a PPDU's first round                  commit
 LATENCY_LIMIT written in the ``clk`` cycle in     the PPDU is compared with the new limit if the
 which a PPDU's ``est_last`` word is accepted      register takes it at the edge that ends that
                                                   cycle or the next one, and with the old limit if
@@ -283,9 +300,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its port and passes a two-flop synchronizer in its own
-domain. Its clock must run while it is low, for at least four cycles. The ports behind a reset accept
-and offer nothing from the cycle in which the reset reaches them until it is released; the
-handshake outputs are forced low in that time.
+domain. Its clock must run while it is low, for at least four cycles. A reset reaches the logic and
+the ports behind it at the second rising edge of its clock after its port is asserted, and leaves
+them at the second rising edge after its port is released. The handshake outputs are low in between,
+and the first transfer after the reset can complete at the third rising edge after the release.
 
 ================ ===========================================================================
 reset            effect
@@ -303,8 +321,6 @@ alone            LATENCY_LIMIT returns to 15,000, and an AXI transaction in prog
                  value held in the cycle of the comparison. The status bits, LATENCY_OVER
                  included, and the counters are kept.
 ================ ===========================================================================
-
-After either reset is released, a transfer on its ports may complete in the first cycle.
 
 ``rst_n`` is also the reset of the tone source, the descriptor source and the detector. The block
 drops what it held, but the ports carry no marker that would let it tell the rest of a PPDU or a

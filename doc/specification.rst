@@ -40,8 +40,10 @@ Processing of one PPDU
 2. The tones arrive, at most one every two cycles. Tone capture scales each tone by 1/``N_LTF`` and
    adds it into the despread memory with the sign P(u,n) of every user. After the last symbol the
    despread word of tone k holds H0(u,k) for every user u.
-3. Round 1 starts when the last tone has been written and the previous PPDU has left the transform
-   engine. The next-PPDU set is copied to the active set, and the pending configuration is latched.
+3. Round 1 starts when the last tone has been written and the previous PPDU's last estimate has
+   been written to its bank, where a next round of that PPDU would start. At the edge that begins
+   the round, the next-PPDU set is copied to the active set and the pending configuration is
+   latched, with the values held in the cycle before it.
    The engine runs the inverse transform of every user, then the forward transform of every user.
    Truncation keeps the taps of each inverse transform that fall in the tap window. The forward
    transform of user u reads the window, with zeros elsewhere, and writes its output into the lane
@@ -497,10 +499,13 @@ lane merge of the last forward transform uses both ports of the bank that the ne
 Banks alternate. Round r writes the bank that round r-1 did not write, and cancellation reads the
 other. Round 1 of a PPDU writes the bank that does not hold the previous PPDU's result, so the final
 bank alternates between PPDUs. Round 2 writes the bank of the previous result, so it waits until the
-read-out of the previous PPDU has sent its last word.
+read-out of the previous PPDU has sent its last word and starts no earlier than cycle A+2, where A
+is the cycle in which that word is accepted.
 
 The despread memory is read by the inverse transforms of all three rounds. It is free for the next
-PPDU when the last inverse transform of round 3 has read it.
+PPDU in the cycle after round 3's last despread read, which is cycle 512 x ``N_USERS`` of round 3
+when the round's first read is cycle 0. ``tone_ready`` can rise and CAPTURE_BUSY falls in that
+cycle.
 
 Tap truncation writes up to 64 scattered taps of one user while the forward transform of another
 user reads its taps in one or two bursts. Reads have priority, and writes wait in a buffer of 16
